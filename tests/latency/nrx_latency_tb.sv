@@ -5,16 +5,54 @@ module nrx_latency_tb;
 
   nrx_tb bench ();
 
-  localparam integer READ_BOUND = 8;
-  localparam integer HALO_BOUND = 5;
   localparam integer QUEUE = 64;
+
+  // LIMITS
+  // A tighter limit can be given on the command line (+read_limit=N, +halo_limit=N).
+  integer read_limit = 8;
+  integer halo_limit = 5;
+
+  initial begin
+    if ($value$plusargs("read_limit=%d", read_limit))
+      $display("limit on head reads %0d cycles", read_limit);
+    if ($value$plusargs("halo_limit=%d", halo_limit))
+      $display("limit on halo writes %0d cycles", halo_limit);
+  end
 
   integer cycle = 0;
   integer failures = 0;
 
+  // Failures are all counted, but only the first ones are shown.
+  task automatic complain(input string message);
+    failures = failures + 1;
+    if (failures <= 40)
+      $display("LATENCY FAIL %s", message);
+    else if (failures == 41)
+      $display("LATENCY FAIL further failures counted but not shown");
+  endtask
+
+  // The design's state is known only once the bench has applied a reset.
+  reg reset_seen = 1'b0;
+  wire measuring = reset_seen & bench.rst_n;
+
+  always @(posedge bench.clk) begin
+    if (!bench.rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always @(posedge bench.clk) begin
     cycle <= cycle + 1;
   end
+
+`ifdef NRX_NETLIST_PINS
+  // progress of the slow gate-level run
+  always @(posedge bench.clk) begin
+    if (cycle > 0 && cycle % 20000 == 0) begin
+      $display("cycle %0d", cycle);
+      $fflush;
+    end
+  end
+`endif
 
   // HEAD READS
   // A request leaves the head's request register in cycle c (edge 0). It must reach the
@@ -38,6 +76,11 @@ module nrx_latency_tb;
   wire [3:0] sram_write [0:3];
   wire [127:0] sram_wdata [0:3][0:3];
 
+  // On a netlist the SRAM instances carry flattened names, so their pins are reached
+  // through an include written for that netlist.
+`ifdef NRX_NETLIST_PINS
+`include "nrx_latency_pins.svh"
+`else
   genvar lane_number;
   genvar sram_number;
   generate
@@ -63,42 +106,38 @@ module nrx_latency_tb;
       end
     end
   endgenerate
+`endif
 
   // The read must be at the lane's SRAM pins two cycles after it left the head.
   reg [1:0] lane_pipe [0:2];
   reg       read_pipe [0:2];
 
   always @(posedge bench.clk) begin
-    read_pipe[0] <= req_valid & ~req_write;
+    read_pipe[0] <= measuring & req_valid & ~req_write;
     lane_pipe[0] <= req_lane;
     read_pipe[1] <= read_pipe[0];
     lane_pipe[1] <= lane_pipe[0];
 
-    if (read_pipe[1] && sram_read[lane_pipe[1]] == 4'd0) begin
-      $display("LATENCY FAIL read to lane %0d not at its SRAM pins in cycle %0d", lane_pipe[1], cycle);
-      failures = failures + 1;
-    end
+    if (measuring && read_pipe[1] && sram_read[lane_pipe[1]] == 4'd0)
+      complain($sformatf("read to lane %0d not at its SRAM pins in cycle %0d", lane_pipe[1], cycle));
 
-    if (req_valid && !req_write) begin
+    if (measuring && req_valid && !req_write) begin
       read_issue[read_tail % QUEUE] = cycle;
       read_lane[read_tail % QUEUE] = req_lane;
       read_tail = read_tail + 1;
     end
 
-    if (rsp_valid) begin
+    if (measuring && rsp_valid) begin
       if (read_head == read_tail) begin
-        $display("LATENCY FAIL read data with no request in cycle %0d", cycle);
-        failures = failures + 1;
+        complain($sformatf("read data with no request in cycle %0d", cycle));
       end else begin
         latency = cycle - read_issue[read_head % QUEUE] + 1;
         if (latency > read_worst)
           read_worst = latency;
         if (read_lane[read_head % QUEUE] == 3 && latency > read_worst_far)
           read_worst_far = latency;
-        if (latency > READ_BOUND) begin
-          $display("LATENCY FAIL read from lane %0d took %0d cycles", read_lane[read_head % QUEUE], latency);
-          failures = failures + 1;
-        end
+        if (latency > read_limit)
+          complain($sformatf("read from lane %0d took %0d cycles", read_lane[read_head % QUEUE], latency));
         read_head = read_head + 1;
         read_count = read_count + 1;
       end
@@ -155,20 +194,18 @@ module nrx_latency_tb;
             halo_count = halo_count + 1;
             if (latency > halo_worst)
               halo_worst = latency;
-          end else if (latency >= HALO_BOUND) begin
-            $display("LATENCY FAIL halo write from lane %0d to lane %0d not landed within %0d cycles",
-                     source, target, HALO_BOUND);
+          end else if (latency >= halo_limit) begin
+            complain($sformatf("halo write from lane %0d to lane %0d in cycle %0d not landed within %0d cycles",
+                               source, target, pending_cycle[source][slot], halo_limit));
             pending_live[source][slot] = 1'b0;
-            failures = failures + 1;
           end
         end
       end
 
-      if (bench.rst_n && halo_valid[source]) begin
+      if (measuring && halo_valid[source]) begin
         target = halo_east[source] ? source + 1 : source - 1;
         if (target < 0 || target > 3) begin
-          $display("LATENCY FAIL lane %0d sends a halo word off the tile", source);
-          failures = failures + 1;
+          complain($sformatf("lane %0d sends a halo word off the tile", source));
         end else begin
           landed = 0;
           for (slot = 0; slot < 8; slot = slot + 1) begin
@@ -203,16 +240,13 @@ module nrx_latency_tb;
 
   always @(posedge bench.clk) begin
     head_word_q <= head_word;
-    if (bench.rst_n && cycle > 40) begin
+    if (measuring && cycle > 40) begin
       if (lane_word[0] != lane_word[1] || lane_word[0] != lane_word[2] || lane_word[0] != lane_word[3]) begin
-        $display("LATENCY FAIL lanes see different broadcast words in cycle %0d", cycle);
         broadcast_mismatches = broadcast_mismatches + 1;
-        failures = failures + 1;
+        complain($sformatf("lanes see different broadcast words in cycle %0d", cycle));
       end
-      if (lane_word[0] != head_word_q) begin
-        $display("LATENCY FAIL broadcast word at the lanes is not the head's word of the cycle before (cycle %0d)", cycle);
-        failures = failures + 1;
-      end
+      if (lane_word[0] != head_word_q)
+        complain($sformatf("broadcast word at the lanes is not the head's word of the cycle before (cycle %0d)", cycle));
       if (lane_word[0][205])
         broadcast_words = broadcast_words + 1;
     end

@@ -1,0 +1,70 @@
+#!/bin/bash
+set -u
+
+scripts=$(cd "$(dirname "$0")" && pwd)
+root=${NRX_ROOT:-$(cd "$scripts/../.." && pwd)}
+top=${FLAT_TOP:-slough_nrx}
+corners=${FLAT_CORNERS:-SS TT FF}
+modes=${FLAT_MODES:-func shift}
+limit=${FLAT_TIMEOUT:-5400}
+threads=${FLAT_THREADS:-2}
+out=${FLAT_OUT:-$root/build/flat_timing}
+[ "$top" = slough_nrx ] || out=${FLAT_OUT:-$root/build/flat_timing/$top}
+mkdir -p "$out"
+export NRX_ROOT=$root FLAT_TOP=$top
+
+# One session for each corner and mode
+status=0
+for corner in $corners; do
+    : > "$out/$corner.txt"
+    for mode in $modes; do
+        log=$out/${corner}_$mode.log
+        FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LATENCY_FILE=$out/${corner}_${mode}_latency.txt timeout "$limit" \
+            sta -no_init -no_splash -threads "$threads" -exit "$scripts/flat_timing.tcl" > "$log" 2>&1
+        session=$?
+        [ $session -ne 124 ] || echo "FLAT FAIL $top $corner $mode: timed out after $limit s" >> "$log"
+        if [ $session -ne 0 ] || ! grep -q "^FLAT PASS $top $corner $mode$" "$log"; then
+            status=1
+            grep -q "^FLAT FAIL" "$log" || echo "FLAT FAIL $top $corner $mode: no verdict, exit $session" >> "$log"
+        fi
+        cat "$log" >> "$out/$corner.txt"
+        echo >> "$out/$corner.txt"
+        grep "^FLAT \(PASS\|FAIL\)" "$log" | tail -1
+    done
+done
+
+# SUMMARY
+summary=$out/summary.txt
+{
+    echo "Flat timing of $top, one session per corner and mode (ps)"
+    printf "%-6s %-6s %9s %11s %6s %9s %11s %6s %10s %8s  %s\n" corner mode setup setup_tns count \
+        hold hold_tns count insertion skew verdict
+    for corner in $corners; do
+        for mode in $modes; do
+            log=$out/${corner}_$mode.log
+            awk -v corner="$corner" -v mode="$mode" '
+                $1 == "setup" && NF == 4 { setup = $2; setup_tns = $3; setup_count = $4 }
+                $1 == "hold" && NF == 4 { hold = $2; hold_tns = $3; hold_count = $4 }
+                /^Clock clk latency/ { in_clk = 1 }
+                in_clk && $1 == "insertion" { insertion = $2; skew = $5; sub(",", "", insertion); in_clk = 0 }
+                /^FLAT (PASS|FAIL)/ { verdict = $2 }
+                END {
+                    if (verdict == "") verdict = "FAIL";
+                    printf "%-6s %-6s %9s %11s %6s %9s %11s %6s %10s %8s  %s\n", corner, mode,
+                        setup == "" ? "-" : setup, setup_tns == "" ? "-" : setup_tns, setup_count == "" ? "-" : setup_count,
+                        hold == "" ? "-" : hold, hold_tns == "" ? "-" : hold_tns, hold_count == "" ? "-" : hold_count,
+                        insertion == "" ? "-" : insertion, skew == "" ? "-" : skew, verdict
+                }' "$log"
+        done
+    done
+    echo
+    echo "Reasons"
+    for corner in $corners; do
+        for mode in $modes; do
+            sed -n "s/^  reason: /  $corner $mode: /p; s/^\(FLAT FAIL .*: .*\)/  \1/p" "$out/${corner}_$mode.log"
+        done
+    done
+} > "$summary"
+cat "$summary"
+[ $status -eq 0 ] && echo "FLAT PASS $top all corners" || echo "FLAT FAIL $top"
+exit $status
