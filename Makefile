@@ -102,9 +102,10 @@ $(eval $(call stage_rules,slough_nrx,$(BUILD)/nrx_lane/views/nrx_lane.lef $(BUIL
 # each written in a session of its own so that no corner's clock-to-output leaks into another's.
 # The LEF comes last, with the slow view, and stands for the set.
 # CI builds the top on views of the placed partitions (VIEW_STAGE=place), and the top can start
-# on views of the globally routed ones (VIEW_STAGE=grt); both are estimates.
+# on views of the partitions after their tree (VIEW_STAGE=cts) or global routing (VIEW_STAGE=grt);
+# all three are estimates.
 VIEW_STAGE ?= final
-VIEW_SOURCE := $(if $(filter place,$(VIEW_STAGE)),5_3_detail.odb,$(if $(filter grt,$(VIEW_STAGE)),6_2_grt.odb,6_final.odb))
+VIEW_SOURCE := $(if $(filter place,$(VIEW_STAGE)),5_3_detail.odb,$(if $(filter cts,$(VIEW_STAGE)),6_1_cts.odb,$(if $(filter grt,$(VIEW_STAGE)),6_2_grt.odb,6_final.odb)))
 define view_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE) flow/views.tcl constraints/$(1)_func.sdc $(STAGE_SCRIPTS)
 	@mkdir -p $(BUILD)/$(1)/views

@@ -5,7 +5,9 @@ The plan was read against the requirements by readers who had no part in it.
 Each row is a failing case that they showed, the fix now in the implementation
 plan or the interface specification, and the test or run that covers it. A
 second reading of the plan (rows S1 to S5) worked through mode changes, resets
-and the workload.
+and the workload. A third reading (rows F1 to F5) took the revised floorplan, in
+which the head is a column on the west side and the lanes ring the crossbar
+band, and counted pins, tracks, wires and clock stages against it.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,47 @@ and the workload.
      - The workload is six tiles back to back, held to 562,500 cycles, and a
        run stalls the LLR stream until the next load has finished.
      - bench runs ``workload`` and ``stalls``
+   * - F1
+     - The lanes' broadcast and halo pins sat on their east edges, so 602
+       nets (206 broadcast, 2 x 140 halo, 116 AXI4-Lite) had to run down the
+       10.368 um channel between lanes 0 and 1 into the band, against about
+       472 usable vertical tracks. M7 over a lane cannot take them sideways.
+     - serious
+     - Every lane port is on the lane's south edge, in the east 120 um, on M5,
+       facing the band. The channel keeps only the top's own north and south
+       pins, which now run on M7 over the lanes.
+     - own floorplan check (pin sides); top global routing (r11)
+   * - F2
+     - The clock budget does not add up at its own figures. The lane's clock
+       view spans 203 to 336 ps from its pin, against a window of 270 to 320
+       ps. Balanced on the mean, the lane pin lands at 276 ps (budget 250) and
+       its latest register at 612 ps (cap 595).
+     - moderate
+     - None in this pass. The partition trees must be narrowed before the
+       budget can be restated. The miss is listed under ``clock_tree``.
+     - flat timing (insertion and skew)
+   * - F3
+     - The top's pins were placed before its grid, whose M5, M6 and M7 straps
+       run out to the die's edges, so about 14 north pins would land on a
+       strap.
+     - moderate
+     - The top's pins are on M4 (west) and M7 (north and south), with every
+       M7 strap pair excluded from the pin windows. M4 has no straps.
+     - top detailed routing and LVS (r11)
+   * - F4
+     - The outline held only for lane areas within about 1% of the measured
+       one: 0.6% less rounded the lane to 16 rows and broke the head column's
+       height, 1.5% more broke the 1.2:1 aspect.
+     - moderate
+     - The lane is fixed at 17 rows and only its width is solved, and the top
+       floorplan stops with both figures when the head and the lanes and band
+       differ in height. The aspect margin stays small (3.456 um of width).
+     - top floorplan stage
+   * - F5
+     - The head's clock pin may land anywhere in its 120 um east window, up to
+       60 um from the band's centre line, which makes its trunk branch about
+       55 ps longer than the lanes'.
+     - minor
+     - None in this pass. The trunk adds a middle stage for the head, and the
+       lanes are padded to match.
+     - top clock tree (r11)

@@ -54,16 +54,17 @@ How the top is assembled
 The partitions are built first, each from its own netlist through floorplan,
 scan, power grid, placement, clock tree, routing and extraction. The top then
 reads their LEF and Liberty views as macros and places them as the plan shows:
-lanes 0 and 1 above the middle band (R0 and MY), lanes 3 and 2 below it (MX and
-R180), and the head at the west end of the band. The top's own logic (crossbar,
-stations, sequencer, register file, clock divider and reset synchronizer) fills
-the band east of the head and the channels.
+the head as a column on the west side, behind a strip for the stream ports'
+buffers, and the four lanes in a ring east of it, lanes 0 and 1 above the
+crossbar band (R0 and MY) and lanes 3 and 2 below it (MX and R180). The top's
+own logic (crossbar, stations, sequencer, register file, clock divider and
+reset synchronizer) fills the band, the channels and the strip. Every lane port
+sits on the lane's band edge, and the head's crossbar, broadcast, load and
+sequencer ports on its east edge facing the band.
 
 Signals cross the partitions on M7 only. The top blocks M1 to M6 over each
 partition, 2 um inside its edge, so the partitions' pins stay reachable and an
-abstract written at any stage serves. With the partitions at their present size
-this leaves the horizontal traffic only the 8.64 um channels, and the top's
-global routing overflows there (r09); the top has not been routed to GDS. The top's power grid runs M7 to M9 over
+abstract written at any stage serves. The top's power grid runs M7 to M9 over
 the partitions and reaches down to their M6 supply pins through M6-M7 vias.
 
 Timing budgets

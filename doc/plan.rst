@@ -393,23 +393,35 @@ Floorplan
 
 ::
 
-    north: AXI4-Lite, irq, ctl_phase
-    +-----------------+--+-----------------+
-    | lane 0  (R0)    |ch| lane 1  (MY)    |
-    +-----------------+--+-----------------+
-    |s| head | crossbar, station, seq, regs |
-    +-----------------+--+-----------------+
-    | lane 3  (MX)    |ch| lane 2  (R180)  |
-    +-----------------+--+-----------------+
-    west: streams at the head      south middle: clk, rst_n, scan
+    north: AXI4-Lite, irq, ctl_phase (over the channel between lanes 0 and 1)
+    +-+------+--+-----------------+--+-----------------+
+    | |      |  | lane 0  (R0)    |ch| lane 1  (MY)    |
+    | |      |  +-----------------+--+-----------------+
+    |s| head |ch|  crossbar band: crossbar, station,   |
+    | |      |  |  sequencer, registers                |
+    | |      |  +-----------------+--+-----------------+
+    | |      |  | lane 3  (MX)    |ch| lane 2  (R180)  |
+    +-+------+--+-----------------+--+-----------------+
+    west: streams at the head      south middle: clk (M7 across lane 3), rst_n, scan
 
-The four lanes form a ring 0, 1, 2, 3 around the central crossbar, so every
-pair of neighbours is adjacent across the centre, and each lane's ports sit at
-its inner corner. The head fills the west end of the middle band, with its
-stream pins on its west edge and its crossbar, broadcast and load pins on its
-east edge. A strip west of the head holds the stream ports' buffers. Both
-streams use the west edge, AXI4-Lite enters on the north edge and the clock pin
-sits at the middle of the south edge. The top outline stays within 1.2:1.
+The four lanes form a ring 0, 1, 2, 3 around the crossbar band, so every pair
+of neighbours is adjacent across the centre, and each lane's ports sit at its
+inner corner, on the band's edge or in the channel beside it. The head is a
+column on the west side, as tall as the die, with its stream pins on its west
+edge and its crossbar, broadcast, load and sequencer pins on its east edge,
+both in the middle 120 um so that they face the band. A strip west of the head
+holds the stream ports' buffers. Both streams use the west edge, AXI4-Lite
+enters on the north edge and the clock pin sits at the middle of the south
+edge. The top outline stays within 1.2:1.
+
+The first cut had the head in the west end of a middle band, with the crossbar
+east of it. At the head's synthesized size (80,517 cells, 275 um wide at 11
+rows) that pushed the crossbar to the east edge, and the lanes' buses ran along
+the 8.64 um channels to reach it: the top's global routing overflowed by
+303,316 gcell edges (r09). The column keeps the head on the west side and puts
+the band between the lanes' inner corners. The band is 8 rows (69.12 um) tall,
+the lanes 17 rows, and the head 42 rows, which sets the die at 432.0 x 362.88
+um (1.19:1).
 
 Partition outlines lie on an 8.64 um grid in height and a 1.728 um grid in
 width, so that mirrored copies stay on the top's rows and tracks. Channels

@@ -39,9 +39,8 @@ if {$level eq "slough_nrx"} {
 # edges in one spot on its south edge, by the scan and sequencer pins.
 set_global_routing_layer_adjustment M2-$top_routing_layer [expr {$level eq "nrx_head" ? 0.20 : 0.25}]
 pin_access
-# The top's horizontal traffic between the lanes' inner corners and the crossbar east of the
-# head has only the 8.64 um channels, and it overflows there. The top is routed through with the
-# congestion reported rather than left unrouted.
+# The top is routed through with any congestion reported rather than left unrouted, so that its
+# map shows where the crossbar band runs short.
 if {$level eq "slough_nrx"} {
     global_route -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $build/reports/6_2_congestion.rpt -verbose

@@ -26,6 +26,17 @@ if {[info exists ::env(NRX_STOP)] && $::env(NRX_STOP) eq "global"} {
     exit
 }
 
+# TIE CELLS
+# Hierarchical synthesis leaves the constant rows of the adder trees on one tie cell a module,
+# up to 265 loads each, which came out at 1.4 ns of slew after routing. Each load gets its own.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout $tie
+}
+estimate_parasitics -placement
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # REPAIR
 repair_design
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source $::env(NRX_ROOT)/flow/setup.tcl
 set stage $::env(NRX_VIEW_STAGE)
-if {$stage in {place grt}} {
-    read_db $build/[dict get {place 5_3_detail grt 6_2_grt} $stage].odb
+if {$stage in {place cts grt}} {
+    read_db $build/[dict get {place 5_3_detail cts 6_1_cts grt 6_2_grt} $stage].odb
     set_parasitics
 } else {
     read_db $build/6_final.odb
@@ -14,7 +14,7 @@ if {$stage in {place grt}} {
 set ::nrx_timing_view 1
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_constraints $root/constraints/${level}_func.sdc
-if {$stage in {place grt}} {
+if {$stage in {place cts grt}} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$role $build/views/${level}_$role.lib

@@ -535,8 +535,8 @@ if {$top} {
         report [expr {$ratio <= $aspect_limit ? "PASS" : "FAIL"}] aspect $figure
     }
 
-    # Channels run between the lanes of each row and between each lane and the middle band,
-    # whose height is the head's.
+    # Channels run between the lanes of each row and between the head and the lanes west of the
+    # ring. The crossbar band between the two rows holds the top's logic and is not a channel.
     check channels {
         set extent {}
         foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_head} {
@@ -551,13 +551,8 @@ if {$top} {
         foreach {west east} {u_lane0 u_lane1 u_lane3 u_lane2} {
             dict set channels "$west|$east" [expr {[lindex [dict get $extent $east] 0] - [lindex [dict get $extent $west] 2]}]
         }
-        foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-            lassign [dict get $extent $lane] xl yl xh yh
-            if {$yl >= $hyh} {
-                dict set channels "$lane|band" [expr {$yl - $hyh}]
-            } else {
-                dict set channels "band|$lane" [expr {$hyl - $yh}]
-            }
+        foreach lane {u_lane0 u_lane3} {
+            dict set channels "u_head|$lane" [expr {[lindex [dict get $extent $lane] 0] - $hxh}]
         }
         set bad {}
         set shown {}
@@ -577,13 +572,13 @@ if {$top} {
 }
 
 # PIN SIDES
-# The lane is checked as drawn for lane 0, with its ports on the south and east edges at its
-# inner corner. The head has its streams west and the rest east, towards the crossbar.
+# The lane is checked as drawn for lane 0, with its ports on the south edge at its inner corner.
+# The head has its streams west and the rest east, towards the crossbar band.
 proc planned_side {name} {
     global level
     switch $level {
         nrx_lane {
-            return {south east}
+            return south
         }
         nrx_head {
             if {[regexp {^(s_axis|m_axis)_} $name]} {

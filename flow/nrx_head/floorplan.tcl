@@ -4,14 +4,14 @@ read_verilog $build/1_synth.v
 link_design nrx_head
 
 # SIZE
-# The head is 11 rows of 8.64 um tall, the middle band of the top, which holds the 84 um
-# SRAM with its halo. Its width follows from the cell area at 54% utilization of the rows,
-# rounded to the nearest grid step.
+# The head is a column on the west side of the die, as tall as the die: two lanes of 17 rows of
+# 8.64 um and the crossbar band of 8 rows between them. Its width follows from the cell area at
+# 54% utilization of the rows, rounded to the nearest grid step.
 # Growth from the netlist to the routed head: the scan flops exactly, and 8% for the clock
 # tree, hold and repair buffers, as in the lane.
 set width_grid 1.728
 set height_grid 8.64
-set height [expr {11 * $height_grid}]
+set height [expr {42 * $height_grid}]
 set utilization 0.54
 set growth 0.08
 set halo 2.16
@@ -35,8 +35,7 @@ foreach inst [$block getInsts] {
 }
 set final_area [expr {($cell_area + $scan_area) * (1 + $growth)}]
 
-# The SRAMs stand as one back-to-back pair on the north edge: the pointwise SRAM, and the two
-# tap SRAMs stacked beside it.
+# The SRAMs stand as one back-to-back pair on the north edge, in the middle of the column.
 set wide [$db findMaster fakeram_256x128]
 set narrow [$db findMaster fakeram_256x64]
 set sram_width [expr {[$wide getWidth] / double($dbu)}]
@@ -55,7 +54,8 @@ source $root/flow/tracks.tcl
 
 # SRAMS
 # The pointwise SRAM faces west, towards the embedding and the LLR logic. The tap SRAMs face
-# east, towards the broadcast registers. The pair stands a fifth of the width from the east edge.
+# east, towards the broadcast registers and the east ports. The pair stands in the middle of the
+# column's width, so that logic lies on both pin edges.
 set site 0.054
 proc on_site {x} {
     global site
@@ -78,7 +78,7 @@ if {[llength $pointwise] != 1 || [llength $taps] != 2} {
 # The row is lowered just enough for the SRAM pins, 0.06 um above a 0.048 um step, to sit on
 # the M4 tracks.
 set top_y [expr {floor(($height - $row - $sram_height - 0.012) / 0.048) * 0.048 + 0.012}]
-set pair_x [on_site [expr {0.8 * $width - 2 * $sram_width}]]
+set pair_x [on_site [expr {($width - 2 * $sram_width) / 2}]]
 place_macro -macro_name [lindex $pointwise 0] -location [list $pair_x $top_y] -orientation R0
 set tap_x [on_site [expr {$pair_x + $sram_width}]]
 place_macro -macro_name [lindex $taps 0] -location [list $tap_x [expr {$top_y + $narrow_height}]] -orientation MY
@@ -91,7 +91,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # PINS
 # The streams enter on the west edge; the crossbar, broadcast, weight load and sequencer
-# ports leave on the east edge, M4 and M6 on both.
+# ports leave on the east edge, into the crossbar band. Both sides use the middle 120 um of the
+# column, on M4 only: the M6 supply straps run out to the edges.
 proc ports {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
@@ -102,8 +103,10 @@ proc ports {pattern} {
 set west [concat [ports s_axis_*] [ports m_axis_*]]
 set east [concat [ports clk] [ports rst_n] [ports scan_*] [ports seq_*] [ports wload_*] \
     [ports xbar_*] [ports wt_*]]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+set window_low [expr {$height / 2 - 60}]
+set window_high [expr {$height / 2 + 60}]
+set_io_pin_constraint -pin_names $west -region left:$window_low-$window_high
+set_io_pin_constraint -pin_names $east -region right:$window_low-$window_high
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
 
 write_db $build/2_floorplan.odb

@@ -40,23 +40,10 @@ set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set row_width [expr {4 * $sram_width + 2 * $channel + $halo}]
 set blocked [expr {$row_width * ($sram_height + $halo) - 2 * ($channel - 2 * $halo) * $sram_height}]
 
-# The lane's width keeps the top in the plan's proportion (324 high by 285 wide): two lanes
-# and a 10.368 um channel across, two lanes, the 95.04 um head band and two 8.64 um channels
-# up. With the lane's area A and width w this is 2 A / w + 112.32 = 1.137 (2 w + 10.368).
-# Near the planned size this gives 77 or 78 columns (about 134 um).
+# The lane is 17 rows of 8.64 um tall: two lanes and the 8-row crossbar band make the head
+# column's 42 rows. Its width follows from the area on the 1.728 um grid.
 set lane_area [expr {$final_area / $utilization + $blocked}]
-set a 2.274
-set b [expr {1.137 * 10.368 - 112.32}]
-set width [expr {(-$b + sqrt($b * $b + 8 * $a * $lane_area)) / (2 * $a)}]
-set width [expr {round($width / $width_grid) * $width_grid}]
-set width [expr {max($width, ceil(($row_width + 20) / $width_grid) * $width_grid)}]
-set height [expr {$lane_area / $width}]
-set height [expr {round($height / $height_grid) * $height_grid}]
-# At least 10 um of logic stays under the SRAM row.
-set height [expr {max($height, ceil(($sram_height + $halo + 10) / $height_grid) * $height_grid)}]
-
-# A row step is 8.64 um, which moves the area by about 8%, so the width is solved again for the
-# rounded height on the finer 1.728 um grid.
+set height [expr {17 * $height_grid}]
 set width [expr {round($lane_area / $height / $width_grid) * $width_grid}]
 set width [expr {max($width, ceil(($row_width + 20) / $width_grid) * $width_grid)}]
 puts [format "cells %.1f um2, scan %.1f, final %.1f, outline %.3f x %.3f" $cell_area $scan_area $final_area $width $height]
@@ -104,8 +91,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# All ports sit at the inner corner (south-east for lane 0): the bank port on the south edge
-# (M5) and the weight broadcast and halo sends on the east edge (M4, M6).
+# All ports sit on the south edge (for lane 0) in the east 120 um, which faces the crossbar band,
+# on M5. The channel between the lanes could not carry the broadcast and halo buses as well.
 proc ports {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
@@ -114,10 +101,8 @@ proc ports {pattern} {
     return [lsort -dictionary $names]
 }
 set south [concat [ports clk] [ports rst_n] [ports scan_*] [ports lane_index*] [ports seq_*] \
-    [ports bank_in_*] [ports bank_out_*]]
-set east [concat [ports wt_*] [ports halo_out_*]]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$width - 60}]-$width
-set_io_pin_constraint -pin_names $east -region right:0-60
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+    [ports bank_in_*] [ports bank_out_*] [ports wt_*] [ports halo_out_*]]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$width - 120}]-$width
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
 
 write_db $build/2_floorplan.odb

@@ -86,29 +86,32 @@ foreach inst [$block getInsts] {
 }
 
 # PARTITION TRUNK
-# The trunk runs from the clock pin up the channel between lanes 3 and 2 to a hub in the channel
-# below the head. The hub drives lanes 3 and 2 along that channel, a second hub in the channel
-# above the head across the head on M7, and the head along the lower channel and up past its
-# east edge. The upper hub drives lanes 0 and 1. Each stage is a BUFx12 (BUFx24 at the root
-# and the hubs), so no wire is longer than about 110 um.
+# The clock pin's M7 wire crosses lane 3 into the crossbar band, where the root buffer stands. The
+# root drives a hub at the band's centre, between the lanes' inner corners, and the hub drives one
+# BUFx12 at each partition clock pin. The head's pin, on its east edge, gets a middle stage as
+# well, so that no wire is longer than about 110 um.
 set db [ord::get_db]
 set head [$block findInst u_head]
-set head_box [$head getBBox]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set channel_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set low_y 0
-set high_y [[$block getDieArea] yMax]
+set clock_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set band_low 0
+set band_high [[$block getDieArea] yMax]
+set lanes_west [[$block getDieArea] xMax]
+set lanes_east 0
 foreach pin $partition_pins {
-    set box [[$pin getInst] getBBox]
     if {[$pin getInst] eq $head} continue
-    if {[$box yMax] <= [$head_box yMin]} {
-        set low_y [expr {max($low_y, [$box yMax])}]
+    set box [[$pin getInst] getBBox]
+    if {[$box yMax] <= $die_middle} {
+        set band_low [expr {max($band_low, [$box yMax])}]
     } else {
-        set high_y [expr {min($high_y, [$box yMin])}]
+        set band_high [expr {min($band_high, [$box yMin])}]
     }
+    set lanes_west [expr {min($lanes_west, [$box xMax])}]
+    set lanes_east [expr {max($lanes_east, [$box xMin])}]
 }
-set lower [expr {($low_y + [$head_box yMin]) / 2}]
-set upper [expr {([$head_box yMax] + $high_y) / 2}]
+set hub_x [expr {($lanes_west + $lanes_east) / 2}]
+set hub_y [expr {($band_low + $band_high) / 2}]
 
 proc stage {name master x y input} {
     global block db
@@ -122,24 +125,24 @@ proc stage {name master x y input} {
     return $net
 }
 
-set root_net [stage clktrunk_root BUFx24_ASAP7_75t_SL $channel_x [expr {[$port_box yMax] + 540}] $clock_net]
-set riser_net [stage clktrunk_riser BUFx12_ASAP7_75t_SL $channel_x [expr {$lower / 2}] $root_net]
-set lower_net [stage clktrunk_lower BUFx24_ASAP7_75t_SL $channel_x $lower $riser_net]
-set upper_net [stage clktrunk_upper BUFx24_ASAP7_75t_SL $channel_x $upper $lower_net]
-set east_x [expr {[$head_box xMax] + 3000}]
-set east_net [stage clktrunk_east BUFx12_ASAP7_75t_SL [expr {($channel_x + $east_x) / 2}] $lower $lower_net]
+# The tree builder's root buffer for the top's registers lands near the clock pin, which lies on
+# lane 3's edge. It moves up into the band beside the trunk's root, where its registers are.
+set entry_y [expr {$band_low + 1080}]
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [$iterm getInst] setLocation [expr {int($clock_x)}] [expr {int($entry_y)}]
+}
+set root_net [stage clktrunk_root BUFx24_ASAP7_75t_SL $clock_x $entry_y $clock_net]
+set hub_net [stage clktrunk_hub BUFx24_ASAP7_75t_SL $hub_x $hub_y $root_net]
 foreach pin $partition_pins {
     set inst [$pin getInst]
     lassign [$pin getAvgXY] found pin_x pin_y
     set name clktrunk_[$inst getName]
-    if {$inst eq $head} {
-        set corner_net [stage ${name}_corner BUFx12_ASAP7_75t_SL $east_x $lower $east_net]
-        set net [stage $name BUFx12_ASAP7_75t_SL $east_x $pin_y $corner_net]
-    } elseif {$pin_y < [$head_box yMin]} {
-        set net [stage $name BUFx12_ASAP7_75t_SL $pin_x $lower $lower_net]
-    } else {
-        set net [stage $name BUFx12_ASAP7_75t_SL $pin_x $upper $upper_net]
+    set input $hub_net
+    if {abs($pin_x - $hub_x) + abs($pin_y - $hub_y) > 110 * $dbu} {
+        set input [stage ${name}_middle BUFx12_ASAP7_75t_SL [expr {($pin_x + $hub_x) / 2}] $hub_y $hub_net]
     }
+    set net [stage $name BUFx12_ASAP7_75t_SL $pin_x $pin_y $input]
     $pin connect $net
 }
 global_connect

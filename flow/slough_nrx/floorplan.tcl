@@ -4,15 +4,16 @@ read_verilog $build/1_synth.v
 link_design slough_nrx
 
 # SIZE
-# Four lanes in a ring round the middle band, which holds the head at its west end and the
-# crossbar, station, sequencer and registers east of it. Channels are 6 columns (10.368 um)
-# wide between the lanes and one 8.64 um step high above and below the band, the largest
-# steps of the grid that stay within 12 um.
+# The head stands as a column on the west side, with a strip for the stream ports' buffers west
+# of it and a channel east of it. East of the head, the four lanes form a ring of two rows around
+# the crossbar band, which holds the crossbar, station, sequencer and registers. The band takes
+# every lane's inner corner, so the lanes' buses reach the crossbar without running along a
+# channel. Channels are 6 columns (10.368 um) wide, the largest step of the grid within 12 um.
 set width_grid 1.728
 set height_grid 8.64
-set channel_x [expr {6 * $width_grid}]
-set channel_y $height_grid
+set channel [expr {6 * $width_grid}]
 set strip [expr {6 * $width_grid}]
+set band [expr {8 * $height_grid}]
 set halo 1.08
 
 set db [ord::get_db]
@@ -25,10 +26,10 @@ proc size_of {name} {
 }
 lassign [size_of nrx_lane] lane_width lane_height
 lassign [size_of nrx_head] head_width head_height
-set width [expr {2 * $lane_width + $channel_x}]
-set height [expr {2 * $lane_height + $head_height + 2 * $channel_y}]
-if {$strip + $head_width > $width} {
-    fail "the head does not fit the middle band"
+set width [expr {$strip + $head_width + $channel + 2 * $lane_width + $channel}]
+set height [expr {2 * $lane_height + $band}]
+if {abs($head_height - $height) > 0.001} {
+    fail [format "the head is %.3f um tall, the lanes and band %.3f" $head_height $height]
 }
 if {max($width, $height) > 1.2 * min($width, $height)} {
     fail [format "outline %.3f x %.3f is beyond 1.2:1" $width $height]
@@ -48,17 +49,18 @@ foreach row [$block getRows] {
 }
 
 # PARTITIONS
-# Lane 0 is drawn north-west; the others are its mirror images, so that every lane's ports
-# face the crossbar in the middle.
-set east_x [expr {$lane_width + $channel_x}]
-set band_y [expr {$lane_height + $channel_y}]
-set north_y [expr {$band_y + $head_height + $channel_y}]
+# Lane 0 is drawn north-west of the ring; the others are its mirror images, so that every lane's
+# ports face the crossbar band at the ring's centre.
+set west_x [expr {$strip + $head_width + $channel}]
+set east_x [expr {$west_x + $lane_width + $channel}]
+set band_y $lane_height
+set north_y [expr {$band_y + $band}]
 set places [list \
-    u_lane0 [list 0 $north_y] R0 \
+    u_lane0 [list $west_x $north_y] R0 \
     u_lane1 [list $east_x $north_y] MY \
     u_lane2 [list $east_x 0] R180 \
-    u_lane3 [list 0 0] MX \
-    u_head [list $strip $band_y] R0]
+    u_lane3 [list $west_x 0] MX \
+    u_head [list $strip 0] R0]
 foreach {name location orient} $places {
     if {[$block findInst $name] eq "NULL"} {
         fail "no partition $name"
@@ -72,9 +74,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# Streams on the west edge beside the head, AXI4-Lite, irq and ctl_phase on the north edge
-# and clk, rst_n and scan on the south edge, both over the middle channel. clk takes the
-# middle of the south edge.
+# Streams on the west edge facing the head's stream pins, on M4. AXI4-Lite, irq and ctl_phase on
+# the north edge and rst_n and scan on the south edge, in the channel between the lanes, on M7.
+# The pin placer takes no slot over a partition, so the 116 north pins stand one M7 track apart.
+# clk takes the middle of the south edge on M7 and crosses lane 3. The pins keep clear of the M7
+# supply straps (0.544 um each way, a pair every 10.8 um from 2.0 um), which the grid runs out to
+# the die's edges; M4 has none.
 proc ports {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
@@ -83,15 +88,21 @@ proc ports {pattern} {
     return [lsort -dictionary $names]
 }
 set middle [expr {$width / 2}]
-set channel_west [expr {$lane_width + 0.5}]
-set channel_east [expr {$east_x - 0.5}]
+set channel_middle [expr {$west_x + $lane_width + $channel / 2}]
 set west [concat [ports s_axis_*] [ports m_axis_*]]
 set north [concat [ports s_axil_*] [ports irq] [ports ctl_phase]]
 set south [concat [ports rst_n] [ports scan_*]]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 0.1}]-[expr {$middle + 0.1}]
-set_io_pin_constraint -pin_names $west -region left:$band_y-[expr {$band_y + $head_height}]
-set_io_pin_constraint -pin_names $north -region top:$channel_west-$channel_east
-set_io_pin_constraint -pin_names $south -region bottom:$channel_west-$channel_east
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks -corner_avoidance 0
+set_io_pin_constraint -pin_names $west -region left:[expr {$height / 2 - 60}]-[expr {$height / 2 + 60}]
+set_io_pin_constraint -pin_names $north -region top:[expr {$channel_middle - 20}]-[expr {$channel_middle + 20}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$channel_middle - 20}]-[expr {$channel_middle + 20}]
+set excluded {}
+for {set strap 2.0} {$strap < $width} {set strap [expr {$strap + 10.8}]} {
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:[expr {$strap - 0.2}]-[expr {$strap + 1.544}]
+    }
+}
+set clock_x [expr {0.032 + round(($middle - 0.032) / 0.064) * 0.064}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.2] -pin_size {0.032 0.4} -force_to_die_boundary
+place_pins -hor_layers {M4} -ver_layers {M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0 {*}$excluded
 
 write_db $build/2_floorplan.odb

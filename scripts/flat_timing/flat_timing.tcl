@@ -279,6 +279,23 @@ if {[sta::cmd_mode_name] ne $mode} {
     verdict
 }
 
+# SHIFT MODE CLOCK GATES
+# With the test enable held at 1 by case analysis, sta passes no clock edge through an ICG, and
+# every register behind a clock gate goes unclocked. In shift mode the case analysis moves from
+# the scan_en port to the scan flops' SE pins, so the gates see a free test enable and pass the
+# clock, and the flops still take their scan inputs.
+if {$mode eq "shift"} {
+    set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDF*"]
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    if {[llength $scan_enables] == 0} {
+        fail "no scan flop SE pins found for shift mode"
+        verdict
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+    puts "  shift mode: case analysis on [llength $scan_enables] scan flop SE pins, clock gates free"
+}
+
 # The wires must carry delay, or the scene is timing without the parasitics.
 set wire_delay 0.0
 set clock_port [$top_instance find_pin clk]
