@@ -68,3 +68,11 @@ set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous: the synchronizer, not a hold check, keeps its first stage safe.
 set_false_path -hold -from [get_ports rst_n]
+
+# SCAN PORTS
+# scan_en is held low in this mode and drives every scan flop's SE, in the partitions too (the
+# floorplan check proves each test enable comes from scan_en), so every flop takes its D input:
+# scan_in reaches no register, and scan_out carries nothing that is read. Their setup is timed
+# in the shift mode at 5 ns; their hold stays checked here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -94,20 +94,22 @@ budgets of the implementation plan (400 ps outside on the sample stream,
 Clock
 -----
 
-The ``clk`` pin sits at the middle of the south edge. A root buffer beside it
-drives a riser up the channel between lanes 3 and 2 to a hub in the channel
-below the head. That hub drives lanes 3 and 2 along the channel, the head
-along the channel and up past its east edge, and a second hub in the channel
-above the head, which drives lanes 0 and 1. The top's own registers hang on a
-tree of their own from the same pin. Inside each partition the tree is built
-from the partition's clock pin, clock gates are balanced by delay buffers ahead
-of their inputs, and each SRAM clock pin joins the register tree where it lands
-nearest the registers' mean arrival.
+The ``clk`` pin sits at the middle of the south edge on M7, and its wire
+crosses lane 3 on M7 to the crossbar band, where the root buffer stands. The
+root drives a hub at the band's centre, between the lanes' inner corners, and
+the hub drives one BUFx12 at each partition clock pin, with a middle stage on
+the way to the head. The top's own registers hang on a tree of their own from
+the same pin, whose root is moved up into the band beside the trunk's. Inside
+each partition the tree is built from the partition's clock pin, clock gates
+are balanced by delay buffers ahead of their inputs, and each SRAM clock pin
+joins the register tree where it lands nearest the registers' mean arrival.
 
 The top balances the partitions against each other with delay buffers at their
 clock pins, using each partition's mean register latency from its clock view,
 and then brings its own registers to the partitions' mean arrival with delay
-buffers at the entry of each register group.
+buffers at the entry of each register group. A delay buffer that would
+overshoot the latest partition by more than the gap it closes is taken out
+again.
 
 .. list-table::
    :header-rows: 1

@@ -35,14 +35,14 @@ if {$level eq "slough_nrx"} {
 }
 
 # GLOBAL ROUTE
-# The head keeps 80% of each layer for global routing, not 75%: at 75% it overflowed by 31 gcell
-# edges in one spot on its south edge, by the scan and sequencer pins.
-set_global_routing_layer_adjustment M2-$top_routing_layer [expr {$level eq "nrx_head" ? 0.20 : 0.25}]
+# The partitions keep 80% of each layer for global routing, not 75%: at 75% both overflowed along
+# their pin edges (the head by 31 gcell edges, the lane by 419).
+set_global_routing_layer_adjustment M2-$top_routing_layer [expr {$level eq "slough_nrx" ? 0.25 : 0.20}]
 pin_access
 # The top is routed through with any congestion reported rather than left unrouted, so that its
 # map shows where the crossbar band runs short.
 if {$level eq "slough_nrx"} {
-    global_route -congestion_iterations 10 -allow_congestion \
+    global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $build/reports/6_2_congestion.rpt -verbose
 } else {
     global_route -congestion_iterations 50 -congestion_report_file $build/reports/6_2_congestion.rpt -verbose

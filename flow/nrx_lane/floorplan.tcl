@@ -91,8 +91,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# All ports sit on the south edge (for lane 0) in the east 120 um, which faces the crossbar band,
-# on M5. The channel between the lanes could not carry the broadcast and halo buses as well.
+# All ports sit on the south edge (for lane 0), which faces the crossbar band, on M5. The channel
+# between the lanes could not carry the broadcast and halo buses as well. In the east 120 um
+# alone the 635 pins overflowed global routing along the edge by 419 gcell edges. M3 keeps the
+# platform's tracks, which a mirrored lane would move off the top's grid.
 proc ports {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
@@ -102,7 +104,7 @@ proc ports {pattern} {
 }
 set south [concat [ports clk] [ports rst_n] [ports scan_*] [ports lane_index*] [ports seq_*] \
     [ports bank_in_*] [ports bank_out_*] [ports wt_*] [ports halo_out_*]]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$width - 120}]-$width
+set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
 
 write_db $build/2_floorplan.odb

@@ -169,8 +169,24 @@ proc pad {pin_name location} {
     insert_buffer -buffer_cell $step_cell -load_pins [get_pins $pin_name] -location $location \
         -buffer_name clkpad_$padded -net_name clkpad_net_$padded
     set pin [sta::sta_to_db_pin [get_pins $pin_name]]
-    [[[$pin getNet] getFirstOutput] getInst] setDoNotTouch 1
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    $buffer setDoNotTouch 1
     incr padded
+    update_clocks
+    return $buffer
+}
+
+proc unpad {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
     update_clocks
 }
 
@@ -182,7 +198,14 @@ foreach pin $partition_pins {
     set name "[[$pin getInst] getName]/clk"
     lassign [$pin getAvgXY] found pin_x pin_y
     while {[register_arrival $pin] < $latest - 8} {
-        pad $name [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        set before [register_arrival $pin]
+        set buffer [pad $name [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]]
+        # A buffer that overshoots the latest partition by more than the gap it closed comes out
+        # again: one step cost up to 70 ps here.
+        if {[register_arrival $pin] - $latest > $latest - $before} {
+            unpad $buffer
+            break
+        }
     }
     utl::info FLW 31 [format "%s clock pin at %.1f ps, its registers at %.1f ps" $name [pin_arrival $pin] \
         [register_arrival $pin]]
