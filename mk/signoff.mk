@@ -25,14 +25,14 @@ signoff-runs:
 	    tail -1 $(BUILD)/signoff_$$level.log; \
 	done; exit $$status
 
-# Floorplan and scan targets on the routed databases
+# Floorplan and scan targets on the routed databases, every level even after a failure
 final-check:
-	set -e; for level in $(SIGNOFF_LEVELS); do \
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	    NRX_LEVEL=$$level NRX_ODB=$(BUILD)/$$level/6_final.odb NRX_CONFIG=flow/$$level/config.mk \
 	        openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > $(BUILD)/$$level/final_check.log 2>&1 \
-	        || { cat $(BUILD)/$$level/final_check.log; exit 1; }; \
-	    grep -E '^(PASS|FAIL|SKIP|N/A)' $(BUILD)/$$level/final_check.log; \
-	done
+	        || status=1; \
+	    echo "$$level:"; grep -E '^(PASS|FAIL|SKIP|N/A)' $(BUILD)/$$level/final_check.log || { tail -5 $(BUILD)/$$level/final_check.log; status=1; }; \
+	done; exit $$status
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level. The top has no LEF

@@ -1,29 +1,29 @@
 name,figure,value
 nrx_head,bench_tile_cycles,85656
 nrx_head,bench_workload_cycles,480276
-nrx_head,cell_area_um2,12341.3
-nrx_head,core_area_um2,25964.1
-nrx_head,die_area_um2,26112.4
+nrx_head,cell_area_um2,12488.6
+nrx_head,core_area_um2,26297.2
+nrx_head,die_area_um2,26336.4
 nrx_head,excepted_endpoints,0
 nrx_head,exceptions,2
-nrx_head,hold_slack_ns,-0.023171
+nrx_head,hold_slack_ns,-0.004433
 nrx_head,period_ns,0.8889
-nrx_head,power_mw,42.8534
-nrx_head,setup_slack_ns,-0.093966
+nrx_head,power_mw,42.4426
+nrx_head,setup_slack_ns,-0.031779
 nrx_head,synth_cells,80514
 nrx_head,timed_endpoints,32006
-nrx_head,wire_length_um,462124
+nrx_head,wire_length_um,458430
 nrx_lane,bench_tile_cycles,85656
 nrx_lane,bench_workload_cycles,480276
-nrx_lane,cell_area_um2,9208.7
+nrx_lane,cell_area_um2,9438.51
 nrx_lane,core_area_um2,24023.2
 nrx_lane,die_area_um2,24111.8
 nrx_lane,excepted_endpoints,0
 nrx_lane,exceptions,2
-nrx_lane,hold_slack_ns,0.000305
+nrx_lane,hold_slack_ns,0.002941
 nrx_lane,period_ns,0.8889
-nrx_lane,power_mw,45.9544
-nrx_lane,setup_slack_ns,-0.007123
+nrx_lane,power_mw,45.9094
+nrx_lane,setup_slack_ns,-0.037941
 nrx_lane,synth_cells,59891
 nrx_lane,timed_endpoints,30238
-nrx_lane,wire_length_um,379611
+nrx_lane,wire_length_um,359984

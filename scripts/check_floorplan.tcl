@@ -885,15 +885,23 @@ proc read_make {file variables} {
 }
 
 # Share of SLVT cells among the level's standard cells (taps and fill are LVT and count too).
+# Fill cells carry no transistors that switch, and come in both flavours, so they are not counted.
 check vt_mix {
     set slvt 0
+    set counted 0
     foreach inst $cells {
-        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [regexp {^(FILL|DECAP)} [$master getName]]} continue
+        incr counted
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
         }
     }
-    set share [expr {100.0 * $slvt / [llength $cells]}]
-    set figure [format "%.1f%% SLVT (%d of %d cells), limit %d%%" $share $slvt [llength $cells] $slvt_limit]
+    if {$counted == 0} {
+        error "no cell to count"
+    }
+    set share [expr {100.0 * $slvt / $counted}]
+    set figure [format "%.1f%% SLVT (%d of %d cells, fill aside), limit %d%%" $share $slvt $counted $slvt_limit]
     report [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}] vt_mix $figure
 }
 

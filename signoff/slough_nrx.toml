@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of each AXI4-Lite response is always 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

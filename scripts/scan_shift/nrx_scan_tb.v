@@ -3,10 +3,13 @@
 `ifndef SCAN_TOP
 `define SCAN_TOP nrx_lane
 `endif
+`ifndef SCAN_CHAINS
+`define SCAN_CHAINS 4
+`endif
 
 module nrx_scan_tb;
 
-  localparam integer CHAINS = 4;
+  localparam integer CHAINS = `SCAN_CHAINS;     // width of scan_in and scan_out
   localparam integer EXTRA = 16;                // pattern bits beyond the chain length
   localparam integer DEPTH = 32768;             // longest shift the bench can hold
   localparam integer REPORT_LIMIT = 4;          // mismatches printed per chain
@@ -31,6 +34,7 @@ module nrx_scan_tb;
 
   // CHAIN DESCRIPTION
   reg [8*32-1:0] level;
+  reg [8*16-1:0] plusarg;
   integer length [0:CHAINS-1];
   integer invert [0:CHAINS-1];
   integer given;
@@ -42,20 +46,14 @@ module nrx_scan_tb;
     found = 1'b1;
     if (!$value$plusargs("level=%s", level))
       level = "unknown";
+    if (!$value$plusargs("chains=%d", given) || given != CHAINS)
+      found = 1'b0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      case (chain)
-        0: found = found & $value$plusargs("length0=%d", given);
-        1: found = found & $value$plusargs("length1=%d", given);
-        2: found = found & $value$plusargs("length2=%d", given);
-        default: found = found & $value$plusargs("length3=%d", given);
-      endcase
+      $sformat(plusarg, "length%0d=%%d", chain);
+      found = found & $value$plusargs(plusarg, given);
       length[chain] = given;
-      case (chain)
-        0: found = found & $value$plusargs("invert0=%d", given);
-        1: found = found & $value$plusargs("invert1=%d", given);
-        2: found = found & $value$plusargs("invert2=%d", given);
-        default: found = found & $value$plusargs("invert3=%d", given);
-      endcase
+      $sformat(plusarg, "invert%0d=%%d", chain);
+      found = found & $value$plusargs(plusarg, given);
       invert[chain] = given;
     end
   end
@@ -92,7 +90,7 @@ module nrx_scan_tb;
   initial begin
     #1;
     if (!found) begin
-      $display("SCAN FAIL %0s chain lengths and inversions not given", level);
+      $display("SCAN FAIL %0s chain count, lengths and inversions not given for %0d chains", level, CHAINS);
       $fatal(1, "missing plusargs");
     end
 
@@ -142,12 +140,16 @@ module nrx_scan_tb;
     end
 
     if (total_errors == 0) begin
-      $display("SCAN PASS %0s chains %0d lengths %0d %0d %0d %0d", level, CHAINS, length[0], length[1], length[2],
-               length[3]);
+      $write("SCAN PASS %0s chains %0d lengths", level, CHAINS);
+      for (chain = 0; chain < CHAINS; chain = chain + 1)
+        $write(" %0d", length[chain]);
+      $write("\n");
       $finish;
     end
-    $display("SCAN FAIL %0s wrong samples %0d %0d %0d %0d on chains 0 to 3", level, errors[0], errors[1], errors[2],
-             errors[3]);
+    $write("SCAN FAIL %0s wrong samples", level);
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      $write(" %0d", errors[chain]);
+    $write(" on chains 0 to %0d\n", CHAINS - 1);
     $fatal(1, "scan shift failed");
   end
 

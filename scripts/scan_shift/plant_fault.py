@@ -13,8 +13,8 @@ def main():
     parser.add_argument("out")
     args = parser.parse_args()
 
-    instances, aliases = parse(args.netlist)
-    flops, _, error = trace(args.chain, instances, Nets(instances, aliases))
+    instances, aliases, _ = parse(args.netlist)
+    flops, _, _, error = trace(args.chain, instances, Nets(instances, aliases))
     if error is not None or len(flops) < 3:
         sys.exit(f"plant_fault: chain {args.chain} cannot be traced: {error}")
 
