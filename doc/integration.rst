@@ -116,24 +116,33 @@ again.
 
    * - segment, SS
      - plan
-     - measured (estimate, r09)
+     - measured, flat on the routed levels (r11)
    * - ``clk`` pin to a partition clock pin
      - at most 250 ps
-     - 268 to 325 ps
-   * - partition clock pin to its registers, mean
+     - 271 to 335 ps (top tree stage, partitions' views after their trees)
+   * - partition clock pin to its registers
      - 270 to 320 ps
-     - lane 269 ps, head 316 ps (views at global route)
+     - lane 220 to 362 ps (mean 287), head 215 to 294 ps (mean 241)
+   * - registers, mean per partition
+     - 520 to 570 ps
+     - 534 to 566 ps
    * - top registers, mean
      - the partitions' mean within 50 ps
-     - 587 ps against 583 ps
-   * - ``clk_ctl`` registers, mean
+     - 560 ps against 547 ps
+   * - insertion, ``clk``
+     - at most 595 ps
+     - 661.3 ps
+   * - insertion, ``clk_ctl``
      - at most 714 ps
-     - 606 ps
+     - 649.0 ps
+   * - skew
+     - at most 100 ps
+     - 218.1 ps
 
-These figures come from the top's clock tree stage on placement parasitics and
-on partition views written before the partitions were routed. Flat insertion
-and skew on the routed levels have not been measured yet, because the top is
-not routed (r09).
+The partitions' own trees spread their registers over about 185 ps, which sets
+both misses: balancing the means leaves the latest registers about 95 ps past
+the mean. The figures come from ``make flat-timing`` on the final netlists and
+SPEF of all levels.
 
 Power and bumps
 ---------------

@@ -534,6 +534,43 @@ registers on both sides. Partition ports take the top's BUFx4 driver and 5 fF
 load. The partitions' timing views are written without the driver, so that the
 top does not count it twice.
 
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen from r11 on. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded with it. Two reports already ask
+for one: the head's size (72,078 cells against the 54,000 that the limits
+allow) and the partitions' cell counts against the plan.
+
+The outlines below follow from the measured standard-cell area of each
+partition's synthesized netlist, with its scan flops and 8% for the tree and
+repair, at the utilization targets (lanes 52%, head 54%), plus the SRAMs and
+their halos. The top takes the partitions, three channels, the port strip and
+the crossbar band. These are the outline figures for the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell area (um2): netlist, with scan and growth
+     - outline (um)
+     - die area (um2)
+   * - ``nrx_lane``
+     - 7,866.7, 9,058.2
+     - 164.160 x 146.880
+     - 24,111.8
+   * - ``nrx_head``
+     - 10,808.4, 12,292.7
+     - 72.576 x 362.880
+     - 26,336.4
+   * - ``slough_nrx``
+     - 1,259.0 (own cells, placed)
+     - 432.000 x 362.880
+     - 156,764.2
+
+After routing (r11) the lane's cells cover 55.0% of its free rows and the
+head's 54.7%.
+
 Verification
 ------------
 

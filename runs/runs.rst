@@ -220,11 +220,45 @@ router's violation count.
      - not run
      - 1,702
      - 16,530
+   * - r11a
+     - nrx_lane
+     - pins on the band edge (M5), tie cell per load, port buffers
+     - GDS
+     - -37.9 (extracted)
+     - -780.6
+     - +11.7 SS, +2.9 FF
+     - 0
+     - 0
+     - 9,439
+     - 73,452
+   * - r11b
+     - nrx_head
+     - west column, 42 rows; pins on M4, as r11a
+     - GDS
+     - -31.8 (extracted)
+     - -234.6
+     - +8.2 SS, -4.4 FF
+     - 0
+     - 1
+     - 12,489
+     - 98,762
+   * - r11c
+     - slough_nrx
+     - head column, lanes around the crossbar band
+     - GDS
+     - -18.3 (extracted)
+     - -206.0
+     - +24.5 SS, +5.3 FF
+     - 0
+     - 13
+     - 1,554
+     - 18,963
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
 (partitions through routing and GDS), r09 (the top's clock tree and global
-routing), r10 (first full sign-off runs of the partitions). r06 is the same flow on the RTL with the
+routing), r10 (first full sign-off runs of the partitions), r11 (the head as a west
+column and the first routed top, with sign-off at every level). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

@@ -8,51 +8,55 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 (`slough_nrx`), one head partition (`nrx_head`) and four lane partitions
 (`nrx_lane`), with 19 SRAMs.
 
-![Routed lane partition](runs/pictures/nrx_lane_route.png)
+![Routed top: the head column on the west side, the four lanes around the crossbar band](runs/pictures/slough_nrx_route.png)
 
 The design is **not signed off**. Every level has been taken through scan,
-clock tree and global routing, and the partitions through detailed routing,
-extraction and GDS. The full `signoff` runs of the partitions give SIGNOFF FAIL
-(r10); the top overflows at global routing and has no GDS (r09). Every miss is
-listed in `signoff/pending`. The partitions are well over their planned
-size, which also crowds the top's channels (see below).
+clock tree, routing, extraction and GDS (r11), and `signoff run` has run whole
+at every level. The partitions give SIGNOFF FAIL: their remaining misses are
+setup slack of 32 to 38 ps, a few pins just over the slew limit, clock-pin slew
+at the typical corner, the head's size and one router marker in the head. The
+top's run is recorded in r11. Every miss is listed in `signoff/pending`. The
+RTL is frozen (see the implementation plan); the partitions are well over their
+planned size, which is why the head stands as a column on the west side.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty,
-with scan flops and clock gates in. Figures marked (est.) rest on placement or
-global-route parasitics, on abstract views, or on the typical-only SRAM model.
+with scan flops and clock gates in. Partition figures are from their `signoff`
+runs on extracted parasitics; flat figures from `make flat-timing` on all final
+netlists and SPEF. Figures marked (est.) rest on the typical-only SRAM model or
+on views written before routing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup | 888.9 ps | extracted at SS: lane -7.1 ps (5 endpoints), head -94.0 ps (57 endpoints); top -93.8 ps after its tree (est.) | r08, r09, r10 |
-| hold | no negative slack | extracted: lane +5.5 ps (SS), +0.3 ps (FF); head -23.2 ps (SS), -13.8 ps (FF) | r08, r10 |
-| routing | no router violation | lane 9, head 28 after 20 iterations (2 shorts each); top not routed (overflow 303,316) | r08, r09 |
+| clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 |
+| hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 |
+| routing | no router violation | lane 0, head 1, top 13 after 20 iterations | r11 |
+| global routing overflow | none | lane 0, head 0, top 0 (303,316 before the head column, r09) | r11 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
-| head read from the farthest bank | at most 8 cycles | 6 cycles (RTL) | latency bench |
-| halo write | at most 5 cycles | 3 cycles (RTL) | latency bench |
-| weight broadcast | same cycle in all four lanes | 0 mismatched cycles (RTL) | latency bench |
-| cells, lane | about 23,000 (`PW_MACS` = 12) | 59,895 synthesized, 69,054 after routing repair | r08 |
-| cells, head | about 18,000 | 80,517 synthesized, 92,944 after routing repair | r08 |
-| utilization, lane / head | 52% / 54% | 53.8% / 54.8% at global route | r08 |
-| SLVT share | at most 25% | lane 0.3%, head 0.4%, top 0.1% at placement | r04, r06 |
-| outline | within 1.2:1 | 338.688 x 406.080 um (1.199:1) | r06 |
-| channels | at most 12 um | 10.368 um between lanes, 8.64 um to the band | r06 |
-| insertion delay | 595 ps (714 ps on `clk_ctl`) | partition registers 576 to 594 ps on average, top registers 587 ps, `clk_ctl` 606 ps (est.) | r09 |
-| skew | 100 ps | inside a partition: lane 97 ps, head 152 ps; not measured flat | r10 |
+| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r11, `make latency-netlist` |
+| halo write | at most 5 cycles | 3 cycles on the final netlists | r11, `make latency-netlist` |
+| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r11, `make latency-netlist` |
+| cells, lane | about 23,000 (`PW_MACS` = 12) | 59,891 synthesized, 53,621 logic cells after routing (buffers and ties aside) | r11 |
+| cells, head | about 18,000 | 80,514 synthesized, 72,078 logic cells after routing | r11 |
+| utilization, lane / head | 52% / 54% | 55.0% / 54.7% after routing | r11 |
+| SLVT share | at most 25% | lane 2.7%, head 1.5%, top 0.7% after routing | r11 |
+| outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r11 |
+| channels | at most 12 um | 10.368 um, all four | r11 |
+| insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 661.3 ps; `clk_ctl` 649.0 ps | r11 |
+| skew | 100 ps | flat 218.1 ps; inside a partition 75 ps (head) to 112 ps (lane) | r11 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
-| static IR drop | 2.0% top, 1.0% partitions | lane 0.54%, head 1.32% (est., typical-only SRAM power); top not run | r10 |
-| power at the workload | | lane 45.95 mW, head 42.85 mW (est.) | r10 |
+| static IR drop | 2.0% top, 1.0% partitions | lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
+| power at the workload | | lane 45.91 mW, head 42.44 mW (est.) | r11 |
 
-The cell counts are far over the plan. At the lane's planned 23,000 cells the
-top would be about 285 x 324 um; the placed top is 338.688 x 406.080 um. Most of
-the excess is in units that `PW_MACS` does not scale (the requantizers, the
-window and parameter registers), and in the -noabc synthesis script, which
-costs 15% of the lane's cells (r03). Because the head is 275 um wide instead of
-about 150 um, the crossbar sits east of the head rather than at the die centre,
-and the traffic between the lanes' inner corners and the crossbar has only the
-8.64 um channels: the top's global routing overflows there (r09).
+The cell counts are far over the plan. Most of the excess is in units that
+`PW_MACS` does not scale (the requantizers, the window and parameter
+registers), and in the -noabc synthesis script, which costs 15% of the lane's
+cells (r03). At 275 um wide the head left no room for the crossbar at the die
+centre, and the top's global routing overflowed by 303,316 gcell edges (r09);
+as a 42-row column on the west side it leaves the crossbar band between the
+lanes' inner corners, and the top routes with no overflow (r11).
 
 ## Using it
 
@@ -69,6 +73,11 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make signoff` | every level from the RTL to GDS, the hand-off views, `signoff run` at every level and the own scripts on the final databases (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
 | `make bumps` | the top's bump feed points for the IR-drop analysis |
+| `make final-check` | the floorplan and scan targets on every routed level |
+| `make flat-timing` | flat timing across both levels, every corner and mode, with insertion and skew |
+| `make latency-netlist` | the latency bench on the final netlists |
+| `make scan-shift SCAN_STAGE=6_final` | scan shift through every chain of every level on the final netlists |
+| `make pictures` | the routed layout picture of every level in `runs/pictures/` |
 
 Results land in `build/`, which is never committed. The flow stages keep a
 database each (`build/LEVEL/*.odb`), so a run restarts from the stage whose
