@@ -495,6 +495,11 @@ BUFx4 driver and 5 fF on every port.
      - ``clk``
      - 1.0 ns at 5 ns
 
+In the functional mode ``scan_in`` and ``scan_out`` keep only their hold check.
+Their setup is waived there, because ``scan_en`` holds every scan flop on its
+D input in that mode, which the floorplan check proves for every flop's test
+enable.
+
 Every partition port is registered on both sides, so a partition port budget is
 a register-to-pin or pin-to-register path. A partition port may use at most 45%
 of the period (400 ps) inside the partition, and the top keeps at least 45% for

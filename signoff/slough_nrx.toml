@@ -47,6 +47,12 @@ names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the register file answers OKAY or SLVERR only, so bit 0 of each AXI4-Lite response is always 0"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in is read in the shift mode only; in the functional mode scan_en holds every scan flop on its D input, so scan_in reaches no register, and its setup is waived there (hold kept)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
