@@ -131,6 +131,37 @@ updated. What stays open:
   375 head registers, against 60 ps;
 - the head's size, and one router marker in the head.
 
+The top's run (``-j 6``) failed these checks, each now a pending row:
+
+- structure and crossings: the AXI4-Lite response bits that are always 0, and
+  ``scan_in``, which the run took as asynchronous once its functional setup was
+  waived. Both are now listed with their reasons, and a rerun of the two
+  checks passed (``--only structure,crossings``).
+- slack: setup -18.3 ps at SS on 34 endpoints (lane 2's halo send to the
+  crossbar), and shift-mode hold -20.5 to -29.1 ps on 2 to 4 endpoints
+  (``s_axil_arvalid`` to ``u_regs/read_ready_q``).
+- electrical: 25 pins over the slew limit, worst 0.407 ns.
+- clocks: 133 ps of clock-pin slew at TT on the reset synchronizer, which hangs
+  on the trunk's root net.
+- routing and lvs: the 13 router markers, among them two north pins
+  (``s_axil_rdata[20]``, ``[21]``) shorted to the M6 straps at the die's edge.
+- ir: 2.60% on VDD and 2.44% on VSS against 2.0%, at lane 2::
+
+      fail drop/VDD: 2.5956 % (at most 2), 18.2 mV at u_lane2 (318.839, 84.988)
+
+- drc: 8 markers at those two north pins (``M6 may not bend``, M7 and V6
+  spacing).
+- levels: open while the partitions are not PASS.
+- record: the top had no row in ``runs/signoff.csv``; its figures are now
+  recorded.
+
+::
+
+    SIGNOFF FAIL slough_nrx (not signed off): 19 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels, record
+
+The top's own registers have 96 ps of skew and 564 ps of latency in that run;
+the design's power at the workload is 232.2 mW (est., typical-only SRAM model).
+
 A scripted ECO on the routed head was tried in a scratch folder: repair on
 extracted parasitics took setup to +6.5 ps and hold to +5.0 ps with 45
 buffers, but detailed routing after a full global route rerouted the whole

@@ -27,3 +27,17 @@ nrx_lane,setup_slack_ns,-0.037941
 nrx_lane,synth_cells,59891
 nrx_lane,timed_endpoints,30238
 nrx_lane,wire_length_um,359984
+slough_nrx,bench_tile_cycles,85656
+slough_nrx,bench_workload_cycles,480276
+slough_nrx,cell_area_um2,1286.58
+slough_nrx,core_area_um2,156764
+slough_nrx,die_area_um2,156764
+slough_nrx,excepted_endpoints,52
+slough_nrx,exceptions,8
+slough_nrx,hold_slack_ns,-0.029139
+slough_nrx,period_ns,0.8889
+slough_nrx,power_mw,232.221
+slough_nrx,setup_slack_ns,-0.018291
+slough_nrx,synth_cells,5291
+slough_nrx,timed_endpoints,9318
+slough_nrx,wire_length_um,414732

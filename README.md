@@ -15,7 +15,9 @@ clock tree, routing, extraction and GDS (r11), and `signoff run` has run whole
 at every level. The partitions give SIGNOFF FAIL: their remaining misses are
 setup slack of 32 to 38 ps, a few pins just over the slew limit, clock-pin slew
 at the typical corner, the head's size and one router marker in the head. The
-top's run is recorded in r11. Every miss is listed in `signoff/pending`. The
+top gives SIGNOFF FAIL as well: setup -18.3 ps, hold in the shift mode, two
+north pins shorted to the M6 straps, static IR drop of 2.60% against 2.0%, and
+the partitions' open checks (r11). Every miss is listed in `signoff/pending`. The
 RTL is frozen (see the implementation plan); the partitions are well over their
 planned size, which is why the head stands as a column on the west side.
 
@@ -31,7 +33,7 @@ on views written before routing.
 |---|---|---|---|
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 |
-| routing | no router violation | lane 0, head 1, top 13 after 20 iterations | r11 |
+| routing | no router violation | lane 0, head 1, top 13 after 20 iterations (2 shorts) | r11 |
 | global routing overflow | none | lane 0, head 0, top 0 (303,316 before the head column, r09) | r11 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
@@ -47,8 +49,8 @@ on views written before routing.
 | insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 661.3 ps; `clk_ctl` 649.0 ps | r11 |
 | skew | 100 ps | flat 218.1 ps; inside a partition 75 ps (head) to 112 ps (lane) | r11 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
-| static IR drop | 2.0% top, 1.0% partitions | lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
-| power at the workload | | lane 45.91 mW, head 42.44 mW (est.) | r11 |
+| static IR drop | 2.0% top, 1.0% partitions | top 2.60%, lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
+| power at the workload | | whole design 232.2 mW; lane 45.91 mW, head 42.44 mW (est.) | r11 |
 
 The cell counts are far over the plan. Most of the excess is in units that
 `PW_MACS` does not scale (the requantizers, the window and parameter
