@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
 
 # PIN ZONES
 # The AXI4-Lite, irq and ctl_phase pins stand at the north end of the channel between the lane
-# columns, and rst_n, scan and clk at its south end, all on M7. flow/power.tcl draws no strap up
+# columns, and rst_n, scan and clk at its south end, all on M7. flow/slough_nrx/power.tcl draws no strap up
 # to M7 within 5.4 um of the die's edge there, so that a pin's wire can change layer and track on
 # its way into the channel without meeting a supply shape. The rows end 1.08 um further in, where
 # their rails still reach the M5 straps. The pins stay off the lanes: the global router blocks its
