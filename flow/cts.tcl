@@ -83,6 +83,7 @@ set dbu [$block getDbUnitsPerMicron]
 set cloned 0
 set port_fed_gates 0
 set single 0
+set shared 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set enable_driver ""
@@ -93,8 +94,15 @@ foreach gate [$block getInsts] {
             incr single
             continue
         }
-        set enable_driver [$driver getInst]
-        set enable_pin [[$driver getMTerm] getName]
+        # A buffer is not copied: its copies would spread the port's own net over the block
+        # (the head's port buffer input10410, with ten copies, had 0.369 ns of slew, r12).
+        # The gate's copies then share the enable net, which repair buffers.
+        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            incr shared
+        } else {
+            set enable_driver [$driver getInst]
+            set enable_pin [[$driver getMTerm] getName]
+        }
     }
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -146,7 +154,7 @@ foreach gate [$block getInsts] {
 }
 global_connect
 detailed_placement
-utl::info FLW 25 "$cloned clock gate copies added; $port_fed_gates gates fed from a port, $single of them left single"
+utl::info FLW 25 "$cloned clock gate copies added; $port_fed_gates gates fed from a port, $single of them left single, $shared sharing their enable net"
 
 # TREE
 # SLVT buffers, BUFx12 below the root, with clock wires estimated on M5. The clock buffers are
@@ -207,77 +215,260 @@ proc mean_arrival {pins} {
     return [expr {$sum / max(1, [llength $pins])}]
 }
 
-# GATED BRANCHES
-# The tree builder balances the clock gates' inputs, not the registers behind them. A gate whose
-# registers land early against the free registers' mean gets delay buffers ahead of it. Moving
-# late gates up the tree was tried and widened the spread in the lane (means 304 to 321 ps
-# became 294 to 340 ps), because each moved gate loads the upper tree.
-proc group_report {groups} {
-    set means {}
-    dict for {name pins} $groups {
-        lappend means [mean_arrival $pins]
+# LEAF BALANCING
+# The tree builder balances the clock gates' inputs and its own leaf buffers, not the registers
+# below them, and it builds zero to two buffer levels below a gate. Registers are balanced here
+# against the mean of all registers in two steps. First, late branches move to an earlier net
+# (LATE BRANCHES). Then each leaf net (one that drives registers and no further clock cell)
+# whose registers land early gets delay buffers ahead of its driver, the leaf buffer or the
+# clock gate (EARLY LEAVES). In r12 only the gated groups were padded, against the free
+# registers' mean, which lay below them: nothing was padded in the lane, whose free registers
+# came up to 27 ps ahead of the mean, and the setup misses of r12 were port paths into such
+# early registers. Moving late gates to the upper levels of the tree was tried then and widened
+# the spread in the lane (means 304 to 321 ps became 294 to 340 ps), because the moved gates
+# loaded the few nets up there; the late branches now move to the nearest net of the right
+# arrival, wherever it lies in the tree. A leaf takes one buffer a round while it is earlier
+# than half a buffer's delay, so that it ends within half a buffer of the mean; the buffer's
+# delay is measured on each round.
+# Each leaf is {net driver branches registers gate}, where gate is the nearest clock gate above
+# the leaf, or empty.
+proc clock_leaves {net} {
+    set leaves {}
+    set queue [list [list $net ""]]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] net gate
+        set queue [lrange $queue 1 end]
+        set pins {}
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                set out [$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]]
+                if {[$out getNet] ne "NULL"} {
+                    lappend queue [list [$out getNet] [expr {[string match ICG* $master] ? $inst : $gate}]]
+                    incr branches
+                }
+            } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+                lappend pins $iterm
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {[llength $pins] > 0} {
+            lappend leaves [list $net $driver $branches $pins $gate]
+        }
     }
-    return [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+    return $leaves
+}
+
+proc leaf_registers {net} {
+    set registers {}
+    foreach leaf [clock_leaves $net] {
+        lappend registers {*}[lindex $leaf 3]
+    }
+    return $registers
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-lassign [clock_fanout $clock_net] ungated gates tree_nets
-set groups [dict create]
-foreach gate $gates {
-    lassign [clock_fanout [[$gate findITerm GCLK] getNet]] pins inner inner_nets
-    if {[llength $pins] > 0} {
-        dict set groups [$gate getName] $pins
+set leaves [clock_leaves $clock_net]
+set registers {}
+foreach leaf $leaves {
+    lappend registers {*}[lindex $leaf 3]
+}
+set target [mean_arrival $registers]
+set arrivals [lmap pin $registers {pin_arrival $pin}]
+utl::info FLW 22 [format "%d leaf nets, %d registers from %.1f to %.1f ps, mean %.1f ps" [llength $leaves] \
+    [llength $registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
+# LATE BRANCHES
+# The tree builder puts the clock gates on a tree of their own and balances it against the
+# registers' tree with delay buffers, but it builds up to two buffer levels below a gate, so
+# that registers below some gates landed 70 ps after the mean (lane, 398 against 326 ps). Each
+# late leaf moves up: the clock input of its gate, or of its leaf buffer where no gate is above
+# it, goes onto the nearest ungated tree net whose driver switches earlier by the lateness, give
+# or take 15 ps. A gate's clock input loads the new net with about 1 fF. A branch that lands
+# early is padded below with the early leaves. Two rounds, each timed once: timing every
+# candidate took minutes a move.
+set ungated_nets [lindex [clock_fanout $clock_net] 2]
+set ungated {}
+foreach net $ungated_nets {
+    dict set ungated [$net getName] 1
+}
+set driver_arrival {}
+foreach net $ungated_nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend driver_arrival [list $net [pin_arrival $driver] $x $y]
     }
 }
-set target [mean_arrival $ungated]
-lassign [group_report $groups] early late
-utl::info FLW 22 [format "gated groups: means %.1f to %.1f ps, free registers %.1f ps" $early $late $target]
-
-# The buffers go in over three rounds, each counting the delay of a buffer generously, so that
-# no group passes the target.
-set padded 0
-foreach step {30.0 22.0 18.0} {
-    dict for {name pins} $groups {
-        set count [expr {int(($target - [mean_arrival $pins]) / $step)}]
-        set gate [$block findInst $name]
-        lassign [$gate getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clkpad_${padded} -net_name clkpad_net_${padded}
-            incr padded
+set moved 0
+set movers {}
+for {set round 0} {$round < 2} {incr round} {
+    set movers {}
+    foreach leaf [clock_leaves $clock_net] {
+        lassign $leaf net driver branches pins gate
+        if {$driver eq "NULL" || $branches > 0} continue
+        set late [expr {[mean_arrival $pins] - $target}]
+        if {$late <= 10.0} continue
+        if {$gate ne ""} {
+            set input [$gate findITerm CLK]
+        } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set input [[$driver getInst] findITerm A]
+        } else {
+            continue
+        }
+        set name [[$input getInst] getName]
+        if {![dict exists $movers $name] || [lindex [dict get $movers $name] 1] < $late} {
+            dict set movers $name [list $input $late]
         }
     }
+    set count 0
+    dict for {name entry} $movers {
+        lassign $entry input late
+        set old [$input getNet]
+        if {![dict exists $ungated [$old getName]]} continue
+        set wanted [expr {[pin_arrival $input] - $late}]
+        lassign [[$input getInst] getLocation] x y
+        set best ""
+        foreach entry $driver_arrival {
+            lassign $entry net arrival dx dy
+            if {$net eq $old || abs($arrival - $wanted) > 15.0} continue
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        $input disconnect
+        $input connect $best
+        incr count
+    }
+    incr moved $count
     estimate_parasitics -placement
+    set registers [leaf_registers $clock_net]
+    set target [mean_arrival $registers]
+    if {$count == 0} break
+}
+
+# A buffer chain that fed only a moved input now drives nothing and goes.
+set removed 0
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            lappend idle $inst
+        }
+    }
+    if {[llength $idle] == 0} break
+    foreach inst $idle {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+estimate_parasitics -placement
+set registers [leaf_registers $clock_net]
+set arrivals [lmap pin $registers {pin_arrival $pin}]
+set target [mean_arrival $registers]
+utl::info FLW 29 [format "%d moves of late branches, %d idle buffers removed: registers from %.1f to %.1f ps, mean %.1f ps" \
+    $moved $removed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
+# EARLY LEAVES
+# The gates' clock inputs now switch up to 130 ps ahead of the registers that launch their
+# enables; the repair below and the ECO stage time those gating checks like any other path.
+set leaves [clock_leaves $clock_net]
+set padded 0
+set skipped 0
+set pad_delay 20.0
+for {set round 0} {$round < 5} {incr round} {
+    set inserted {}
+    foreach leaf $leaves {
+        lassign $leaf net driver branches pins
+        if {$driver eq "NULL" || $branches > 0} {
+            if {$round == 0 && $target - [mean_arrival $pins] > $pad_delay / 2} {
+                incr skipped
+            }
+            continue
+        }
+        set before [mean_arrival $pins]
+        if {$target - $before <= $pad_delay / 2} continue
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$input] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkpad_${padded} -net_name clkpad_net_${padded}
+        incr padded
+        lappend inserted [list $pins $before]
+    }
+    if {[llength $inserted] == 0} break
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach entry $inserted {
+        lassign $entry pins before
+        set sum [expr {$sum + [mean_arrival $pins] - $before}]
+    }
+    set pad_delay [expr {max(4.0, $sum / [llength $inserted])}]
+    utl::info FLW 23 [format "leaf balancing round %d: %d delay buffers of %.1f ps on average" \
+        $round [llength $inserted] $pad_delay]
 }
 foreach inst [$block getInsts] {
     if {[string match *clkpad_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-lassign [group_report $groups] early late
-utl::info FLW 23 [format "gated groups after %d delay buffers: means %.1f to %.1f ps" $padded $early $late]
-set registers $ungated
-dict for {name pins} $groups {
-    lappend registers {*}$pins
+if {$skipped > 0} {
+    utl::warn FLW 26 "$skipped early leaf nets also drive clock cells and were not padded"
+}
+set registers {}
+foreach leaf [clock_leaves $clock_net] {
+    lappend registers {*}[lindex $leaf 3]
 }
 set arrivals [lmap pin $registers {pin_arrival $pin}]
-utl::info FLW 27 [format "%d registers from %.1f to %.1f ps, mean %.1f ps" [llength $registers] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $registers]]
+utl::info FLW 27 [format "%d registers from %.1f to %.1f ps, mean %.1f ps, after %d delay buffers" \
+    [llength $registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [mean_arrival $registers] $padded]
 
 # SRAM CLOCKS ONTO THE REGISTER TREE
-# Each SRAM clock pin joins the tree net that lands it nearest the registers' mean arrival. The
-# six nearest nets that switch up to 150 ps ahead of that mean are tried in turn.
+# Each SRAM clock pin gets a buffer of its own beside the SRAM, and the buffer joins the tree net
+# that lands the pin nearest the registers' mean arrival. The six nearest ungated nets that
+# switch up to 150 ps ahead of that mean are tried in turn. Hung on a leaf net directly, the pin
+# and its 28 um of wire slowed that leaf's edges to 70.4 ps at TT in the head (r12, u_tap_0).
 if {[llength $sram_clocks] > 0} {
     set root_net [$block findNet [lindex [lindex $sram_clocks 0] 1]]
-    lassign [clock_fanout $root_net] register_pins gates tree_nets
-    foreach gate $gates {
-        lappend register_pins {*}[lindex [clock_fanout [[$gate findITerm GCLK] getNet]] 0]
-    }
-    set target [mean_arrival $register_pins]
+    set tree_nets [lindex [clock_fanout $root_net] 2]
+    set target [mean_arrival [leaf_registers $root_net]]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
     foreach entry $sram_clocks {
         set pin [lindex $entry 0]
-        lassign [[$pin getInst] getLocation] sram_x sram_y
+        set sram [$pin getInst]
+        set name [$sram getName]
+        set buffer [odb::dbInst_create $block $buffer_master "${name}_clkbuf"]
+        regsub -all {[^A-Za-z0-9_]} $name _ net_name
+        set sram_net [odb::dbNet_create $block "${net_name}_clk"]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm Y] connect $sram_net
+        $pin connect $sram_net
+        set box [$sram getBBox]
+        set pin_box [$pin getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+            set buffer_x [expr {[$box xMin] - round(3.0 * $dbu)}]
+        } else {
+            set buffer_x [expr {[$box xMax] + round(2.0 * $dbu)}]
+        }
+        $buffer setLocation $buffer_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        lassign [$buffer getLocation] sram_x sram_y
         set candidates {}
         foreach net $tree_nets {
             set driver [$net getFirstOutput]
@@ -290,22 +481,23 @@ if {[llength $sram_clocks] > 0} {
         set best ""
         foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
             set net [lindex $candidate 1]
-            $pin connect $net
+            $input connect $net
             estimate_parasitics -placement
             set error [expr {abs([pin_arrival $pin] - $target)}]
             if {$best eq "" || $error < $best_error} {
                 set best $net
                 set best_error $error
             }
-            $pin disconnect
+            $input disconnect
         }
         if {$best eq ""} {
-            fail "no tree net found for [[$pin getInst] getName]" 21
+            fail "no tree net found for $name" 21
         }
-        $pin connect $best
+        $input connect $best
+        $buffer setDoNotTouch 1
         estimate_parasitics -placement
         utl::info FLW 24 [format "%s clock at %.1f ps against a register mean of %.1f ps" \
-            [[$pin getInst] getName] [pin_arrival $pin] $target]
+            $name [pin_arrival $pin] $target]
     }
 }
 

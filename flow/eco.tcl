@@ -1,14 +1,19 @@
 source $::env(NRX_ROOT)/flow/setup.tcl
 
 # PASSES
-# Repair runs once a mode, each in a session of its own, since a session holds one SDC: the
-# functional mode first (slew, setup and hold), then the shift mode (hold). Called without a
-# pass, this script runs both in turn.
+# Repair runs in three passes, each in a session of its own, since a session holds one SDC and
+# one set of corners: setup and slew in the functional mode with the slow corner alone, then hold
+# in the functional mode and hold in the shift mode with the slow and fast corners together.
+# With both corners loaded, the r12 ECO read setup as met where sign-off, one corner at a time,
+# found it missed (head +7.3 against -4.9 ps, lane +6.2 against -11.6 ps in the flow's own
+# report at SS alone), so setup is repaired where it is read as sign-off reads it. Called
+# without a pass, this script runs the three in turn.
+set pass_corners {setup {} hold {SS FF} shift {SS FF}}
 if {![info exists ::env(NRX_ECO_PASS)]} {
-    foreach pass {func shift} {
+    foreach pass {setup hold shift} {
         set log $build/logs/6_4_eco_$pass.log
-        if {[catch {exec env NRX_ECO_PASS=$pass openroad -exit -no_init -threads [ord::thread_count] \
-                [info script] > $log 2>@1} message]} {
+        if {[catch {exec env NRX_ECO_PASS=$pass NRX_CORNERS=[dict get $pass_corners $pass] \
+                openroad -exit -no_init -threads [ord::thread_count] [info script] > $log 2>@1} message]} {
             puts [exec tail -20 $log]
             fail "ECO pass $pass failed" 41
         }
@@ -17,15 +22,27 @@ if {![info exists ::env(NRX_ECO_PASS)]} {
     exit
 }
 set pass $::env(NRX_ECO_PASS)
-set source [dict get {func 6_3_route.odb shift 6_4_eco_func.odb} $pass]
-set result [dict get {func 6_4_eco_func.odb shift 6_4_eco.odb} $pass]
+set source [dict get {setup 6_3_route.odb hold 6_4_eco_setup.odb shift 6_4_eco_func.odb} $pass]
+set result [dict get {setup 6_4_eco_setup.odb hold 6_4_eco_func.odb shift 6_4_eco.odb} $pass]
+set mode [dict get {setup func hold func shift shift} $pass]
 read_db $build/$source
 file delete {*}[glob -nocomplain $build/reports/6_4_${pass}_*]
 set_parasitics
 set ::clock_tree_built 1
-read_sdc $root/constraints/${level}_$pass.sdc
+read_sdc $root/constraints/${level}_$mode.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 set block [ord::get_db_block]
+
+proc read_extracted {spef} {
+    global corners
+    if {$corners eq ""} {
+        read_spef $spef
+    } else {
+        foreach each $corners {
+            read_spef -corner $each $spef
+        }
+    }
+}
 
 # EXTRACTION
 # The routed wires are extracted as in the fill stage, so that repair sees the delays that
@@ -34,15 +51,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_4_${pass}.spef
 file delete ${level}.totCap
-foreach each $corners {
-    read_spef -corner $each $build/6_4_${pass}.spef
-}
+read_extracted $build/6_4_${pass}.spef
 
 proc slack_summary {label} {
     utl::info FLW 41 [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
-slack_summary "$pass mode, routed"
+slack_summary "$pass pass ($mode mode), routed"
 
 # SNAPSHOT
 # Master and location of every cell, and the pins of every net, to find what repair touched.
@@ -56,14 +71,15 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The functional pass repairs slew, setup and hold, hold with the scan enable free in the
-# partitions. The shift pass repairs hold alone. Margins are small, since the repaired nets'
-# wires are estimated until they are routed.
+# The setup pass repairs slew and setup. The hold pass repairs hold with the scan enable free in
+# the partitions, and the shift pass hold in the shift mode. Margins are small, since the
+# repaired nets' wires are estimated until they are routed.
 global_route -start_incremental
-if {$pass eq "func"} {
+if {$pass eq "setup"} {
     repair_design -slew_margin 10 -cap_margin 10
     # Buffer removal crashed repair on the routed lane (signal 11 in its first move, r12).
     repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
+} elseif {$pass eq "hold"} {
     if {$level ne "slough_nrx"} {
         unset_case_analysis [get_ports scan_en]
     }
@@ -74,7 +90,7 @@ if {$pass eq "func"} {
 } else {
     repair_timing -hold -hold_margin 5
 }
-slack_summary "$pass mode, repaired (estimated wires on changed nets)"
+slack_summary "$pass pass ($mode mode), repaired (estimated wires on changed nets)"
 
 # LEGALIZE
 # Only new and resized cells move: every other cell is locked around the placer.
@@ -121,7 +137,7 @@ foreach net [$block getNets] {
     }
 }
 set changed [expr {[llength [$block getInsts]] - [llength $unchanged]}]
-utl::info FLW 42 "$pass mode: $changed cells not locked around the placer, [dict size $touched] nets touched"
+utl::info FLW 42 "$pass pass ($mode mode): $changed cells not locked around the placer, [dict size $touched] nets touched"
 
 # UNCHANGED
 # A pass that changed nothing wrote its database after extraction and the incremental steps,
@@ -162,7 +178,5 @@ write_db $build/$result
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_4_${pass}_routed.spef
 file delete ${level}.totCap
-foreach each $corners {
-    read_spef -corner $each $build/6_4_${pass}_routed.spef
-}
-slack_summary "$pass mode, routed again"
+read_extracted $build/6_4_${pass}_routed.spef
+slack_summary "$pass pass ($mode mode), routed again"
