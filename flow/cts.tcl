@@ -82,6 +82,7 @@ proc port_fed {net depth} {
 set dbu [$block getDbUnitsPerMicron]
 set cloned 0
 set port_fed_gates 0
+set port_fed_names {}
 set single 0
 set shared 0
 foreach gate [$block getInsts] {
@@ -90,6 +91,7 @@ foreach gate [$block getInsts] {
     if {[port_fed [[$gate findITerm ENA] getNet] 6]} {
         set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
         incr port_fed_gates
+        lappend port_fed_names [$gate getName]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
             incr single
             continue
@@ -120,6 +122,9 @@ foreach gate [$block getInsts] {
             set copy $gate
         } else {
             set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+            if {[$gate getName] in $port_fed_names} {
+                lappend port_fed_names [$copy getName]
+            }
             set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -172,6 +177,70 @@ move_to_leaves [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 read_sdc $root/constraints/${level}_func.sdc
 set_max_transition 50 [get_clocks clk] -clock_path
+
+# PORT-FED GATES
+# A gate whose enable comes from an input port drives its registers itself, through no buffer
+# level, as an ICGx3. The tree builder gave such gates up to two levels below them, so that
+# their clock pins had to switch about 125 ps ahead of the registers' mean, and the ports'
+# paths into their enables, which fan out to every copy across the block, missed at the lane's
+# weight gate by 10.3 ps (wt_valid, routed) and 50.7 ps (rst_n, after the ECO's setup pass), r14.
+# A copy holds at most 24 registers within 30 um, which an ICGx3 drives within the tree's slew
+# target. Its registers then land early, and the early-leaf step pads the gate's clock input,
+# so that the gate switches about one gate delay ahead of the mean.
+set collapsed 0
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach name $port_fed_names {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set pins {}
+    set cells {}
+    set nets {}
+    set nested 0
+    set queue [list $gated]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set nested 1
+            } elseif {[[$iterm getMTerm] getName] in {CLK clk} && ![string match BUF* $master]} {
+                lappend pins $iterm
+            } elseif {[string match BUF* $master] || [string match clkload* [$inst getName]]} {
+                lappend cells $inst
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {$nested} continue
+    foreach iterm $pins {
+        if {[$iterm getNet] ne $gated} {
+            $iterm disconnect
+            $iterm connect $gated
+        }
+    }
+    foreach inst $cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    $gate swapMaster $gate_master
+    incr collapsed
+}
+estimate_parasitics -placement
+utl::info FLW 30 "$collapsed gates fed from a port drive their registers directly"
 
 # Sinks below a clock net, through buffers but not through clock gates: {pins gates nets}
 proc clock_fanout {net} {

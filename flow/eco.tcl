@@ -58,6 +58,7 @@ proc slack_summary {label} {
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
 slack_summary "$pass pass ($mode mode), routed"
+set setup_before [worst_slack -max]
 
 # SNAPSHOT
 # Master and location of every cell, and the pins of every net, to find what repair touched.
@@ -180,3 +181,14 @@ write_spef $build/6_4_${pass}_routed.spef
 file delete ${level}.totCap
 read_extracted $build/6_4_${pass}_routed.spef
 slack_summary "$pass pass ($mode mode), routed again"
+
+# WORSE
+# A setup pass whose repairs, once routed, leave setup worse than before passes its input on.
+# In the r14 lane the setup pass read -10.3 ps before, +5.8 ps with the repaired nets estimated,
+# and -50.7 ps routed again: the copies of the weight gate's enable, fed from the reset through
+# a new slew buffer, got longer wires than the estimate.
+if {$pass eq "setup" && [worst_slack -max] < $setup_before} {
+    utl::warn FLW 43 [format "setup pass left setup at %.1f ps, worse than %.1f ps before it: its input passes on" \
+        [worst_slack -max] $setup_before]
+    file copy -force $build/$source $build/$result
+}
