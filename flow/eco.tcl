@@ -73,8 +73,10 @@ foreach net [$block getNets] {
 
 # REPAIR
 # The setup pass repairs slew and setup. The hold pass repairs hold with the scan enable free in
-# the partitions, and the shift pass hold in the shift mode. Margins are small, since the
-# repaired nets' wires are estimated until they are routed.
+# the partitions, and the shift pass hold in the shift mode. Setup keeps a small margin. Hold
+# keeps 10 ps: repaired with 5 ps on estimated wires, the r14 head lost about 7 ps of hold once
+# routed again in each hold pass (func +5.0 to +2.8 ps, shift +5.3 to -2.3 ps), and its final
+# database missed hold at FF by 1.2 ps on a port path.
 global_route -start_incremental
 if {$pass eq "setup"} {
     repair_design -slew_margin 10 -cap_margin 10
@@ -84,12 +86,12 @@ if {$pass eq "setup"} {
     if {$level ne "slough_nrx"} {
         unset_case_analysis [get_ports scan_en]
     }
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
     if {$level ne "slough_nrx"} {
         set_case_analysis 0 [get_ports scan_en]
     }
 } else {
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
 }
 slack_summary "$pass pass ($mode mode), repaired (estimated wires on changed nets)"
 
