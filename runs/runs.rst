@@ -297,13 +297,58 @@ router's violation count.
      - 1 (router), 25,523 (signoff, patches lost)
      - 13,001
      - 89,384 (placement)
+   * - r13
+     - nrx_lane, nrx_head
+     - clean rebuild of the r12 flow, the top's grid in a script of its own
+     - cut off during placement (machine shut down)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not reached
+   * - r14a
+     - nrx_lane
+     - registers balanced after the tree (late branches moved up, early leaves padded), SRAM clock buffers, ECO setup pass at SS alone
+     - GDS
+     - +5.2 (tree), -4.6 (global route), -10.3 (routed), -31.3 (final, SS alone)
+     - -223.7
+     - +3.6 FF (final)
+     - 0
+     - 0
+     - 10,142 (global route)
+     - 73,700 (global route)
+   * - r14b
+     - nrx_head
+     - as r14a
+     - GDS, ``signoff``
+     - +10.2 (tree), +14.5 (global route), +10.8 (signoff)
+     - 0
+     - -1.25 FF (signoff, 1 endpoint)
+     - 0
+     - 0 (router), DRC passes
+     - 12,960
+     - 99,260 (final)
+   * - r15
+     - nrx_lane
+     - as r14a, gates fed from a port drive their registers directly, ECO keeps its input when setup gets worse
+     - ECO stage (cut short by the session's end)
+     - +5.2 (tree), -24.6 (global route), -18.6 (routed)
+     - -69.3 (routed)
+     - +15.5 SS (routed)
+     - 0
+     - 0 (route)
+     - 9,906 (tree)
+     - 72,106 (tree)
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
 (partitions through routing and GDS), r09 (the top's clock tree and global
 routing), r10 (first full sign-off runs of the partitions), r11 (the head as a west
 column and the first routed top, with sign-off at every level), r12 (clock gate copies, the
-reset's budget and the ECO stage). r06 is the same flow on the RTL with the
+reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
+and r15). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

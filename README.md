@@ -10,19 +10,19 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 
 ![Routed top: the head column on the west side, the four lanes around the crossbar band](runs/pictures/slough_nrx_route.png)
 
-The design is **not signed off**. The last full pass of every level is r11,
-with SIGNOFF FAIL at all three. r12 rebuilt the two partitions with copies of
-each clock gate next to its registers, tie cells shared by up to eight loads,
-repair with slew and setup margin before routing, a new reset budget in the lane
-and a new ECO stage on the routed database. It took the head to GDS and through
-`signoff`: setup -4.9 ps at SS on 18 endpoints, hold met at every corner, two
-clock pins at 70.4 ps of slew at TT, five pins over the slew limit, and the one
-router marker at the tap SRAMs that r11 had; DRC and LVS pass. The
-lane reached GDS in r12 at -11.6 ps of setup (the flow's own report at SS,
-hold +2.7 ps at FF) but was not signed off in this pass. The top has not been
-rebuilt since r11; its new pin zones and power grid were tried on the partitions' placed views only (no global-route overflow, no
-router violation, static drop 0.79% and 0.82% against 2.0%). Every miss is
-listed in `signoff/pending`. The RTL is frozen (see the implementation plan).
+The design is **not signed off**. r14 rebuilt both partitions from a clean
+checkout with the registers balanced on their own clock arrival after the tree
+(lane 306 to 332 ps and head 278 to 310 ps after their pins, against 220 to
+362 ps in r11) and an ECO stage that repairs setup with the slow corner alone.
+The r14 head passes `signoff` in every check but one: hold at FF misses by
+1.25 ps on one port path (`SIGNOFF FAIL` on that run only because four pending
+rows no longer failed; they are removed). The r14 lane reached GDS at -31.3 ps
+of setup (the flow's own report at SS) on the weight gate's enable; r15 lets
+that gate drive its registers directly and was in its ECO stage, at -18.6 ps
+routed, when this pass ended, so no lane has been signed off since r11. The top
+was rebuilt on the r14 partitions' views (see the r14 run record); its last `signoff`
+run and flat timing are r11's. Every miss is listed in `signoff/pending`. The
+RTL is frozen (see the implementation plan).
 
 ## Targets and results
 
@@ -35,11 +35,11 @@ on views written before routing.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
-| clock, setup | 888.9 ps | head -4.9 ps (18 endpoints, `signoff`); lane -11.6 ps (flow report after the ECO, SS alone; +2.4 ps at global route) | r12d, r12c (flow of 64371a0 and aa18bec) |
+| clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -31.3 ps (flow report at SS, r14a), -18.6 ps routed before the ECO (r15) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
-| hold | no negative slack | head +4.7 ps (FF, `signoff`) | r12d |
-| routing, DRC, LVS | no violation | head: 1 router marker (tap SRAMs), DRC and LVS pass | r12d |
-| clock pin slew at TT | at most 60 ps | head 70.4 ps on 2 of 7,870 pins (176.8 ps in r11) | r12d |
+| hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +3.6 ps (FF, flow report) | r14b, r14a |
+| routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
+| clock pin slew at TT | at most 60 ps | head passes (70.4 ps in r12, 176.8 ps in r11) | r14b |
 | routing | no router violation | lane 0, head 1, top 13 after 20 iterations (2 shorts) | r11 |
 | global routing overflow | none | lane 0, head 0, top 0 (303,316 before the head column, r09) | r11 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
@@ -49,12 +49,13 @@ on views written before routing.
 | weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r11, `make latency-netlist` |
 | cells, lane | about 23,000 (`PW_MACS` = 12) | 59,891 synthesized, 53,621 logic cells after routing (buffers and ties aside) | r11 |
 | cells, head | about 18,000 | 80,514 synthesized, 72,078 logic cells after routing | r11 |
-| utilization, lane / head | 52% / 54% | 55.0% / 54.7% after routing | r11 |
+| utilization, lane / head | 52% / 54% | 58.6% (global route) / 56.8% (final): hold buffers at the scan inputs | r14a, r14b |
 | SLVT share | at most 25% | lane 2.7%, head 1.5%, top 0.7% after routing | r11 |
 | outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r11 |
 | channels | at most 12 um | 10.368 um, all four | r11 |
 | insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 661.3 ps; `clk_ctl` 649.0 ps | r11 |
 | skew | 100 ps | flat 218.1 ps; inside a partition 75 ps (head) to 112 ps (lane) | r11 |
+| register arrival inside a partition | within the plan's 270 to 320 ps | lane 306.3 to 331.7 ps, head 278.1 to 310.0 ps after the pin (after the tree, estimated wires) | r14a, r14b |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
 | static IR drop | 2.0% top, 1.0% partitions | top 2.60%, lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
 | power at the workload | | whole design 232.2 mW; lane 45.91 mW, head 42.44 mW (est.) | r11 |
