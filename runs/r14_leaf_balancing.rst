@@ -222,3 +222,41 @@ the head now stands open on one item: hold at FF, 1.25 ps on one endpoint.
 
 The project's floorplan and scan check on the final head passes every item but
 utilization (56.8% against 54%; it accepts 49% to 56%).
+
+r15: gates fed from a port drive their registers, and the ECO keeps its input
+------------------------------------------------------------------------------
+
+r15 builds the lane again from r14's placement with the flow of 0957fe8. The
+weight gate and its 40 copies (and the lane's other port-fed gate) now drive
+their registers directly as ICGx3 cells, with no buffer level below them, and
+the early-leaf step pads their clock inputs::
+
+    [INFO FLW-0030] 41 gates fed from a port drive their registers directly
+    [INFO FLW-0027] 7140 registers from 304.7 to 330.8 ps, mean 316.0 ps, after 56 delay buffers
+
+On the placed lane (tree only, estimated wires) the earliest copy's clock pin
+moved from 232 to 275 ps. Setup read +5.2 ps after the tree's repair, -24.6 ps
+at global route and -18.6 ps routed and extracted. The worst path is no longer
+the gate's enable but the weight data it clocks, into the depthwise partial
+sums::
+
+    Startpoint: wt_data_q[132]$_DFF_P_
+    Endpoint: u_depthwise/g_engine[0].partial_q[12]$_DFF_P_
+      320.4  clock network delay (propagated)   launch, 39.5 ps of clock slew from the ICGx3
+      252.4  clock network delay (propagated)   capture (early, derated), +15.0 of pessimism removed
+      -18.6  slack (VIOLATED)
+
+With the gate driving 24 registers over up to 30 um itself, the weight
+registers launch late, where the tree stage's estimate (wires on M5) put them
+at the mean; the capture registers are early. The ECO's setup pass then read
+-18.6 ps, +5.3 ps with its 58 repaired nets estimated, and -27.9 ps routed again,
+so it passed its input on, as it now does::
+
+    [INFO FLW-0041] setup pass (func mode), routed again: setup -27.9 ps (TNS -51.5), hold 17.9 ps (TNS 0.0)
+    [WARNING FLW-0043] setup pass left setup at -27.9 ps, worse than -18.6 ps before it: its input passes on
+
+In both lanes the setup pass's estimate was 24 to 56 ps better than the routed
+result: every signal net is routed again from the guides, and its repaired nets
+are estimated short. Setup repair that holds once routed, or a smaller reroute,
+is the next step for the ECO stage; the weight registers' launch under the
+port-fed gates is the next step for the lane's tree.
