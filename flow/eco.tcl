@@ -8,7 +8,15 @@ source $::env(NRX_ROOT)/flow/setup.tcl
 # found it missed (head +7.3 against -4.9 ps, lane +6.2 against -11.6 ps in the flow's own
 # report at SS alone), so setup is repaired where it is read as sign-off reads it. Called
 # without a pass, this script runs the three in turn.
+# At the top, the hold passes read the fast corner alone: with both corners loaded, the divided
+# clock's capture path takes the slow corner's delays up to the divider (the r12 record: -179.7
+# ps into clk_ctl registers with both corners, +1.3 ps with the fast corner alone, on the r11
+# top). The r14 top's hold pass read -182.2 ps with both, repaired 98 nets against it, and its
+# setup went from +15.3 to -2.9 ps in the same two-corner reading.
 set pass_corners {setup {} hold {SS FF} shift {SS FF}}
+if {$level eq "slough_nrx"} {
+    set pass_corners {setup {} hold FF shift FF}
+}
 if {![info exists ::env(NRX_ECO_PASS)]} {
     foreach pass {setup hold shift} {
         set log $build/logs/6_4_eco_$pass.log
