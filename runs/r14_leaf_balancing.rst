@@ -260,3 +260,72 @@ result: every signal net is routed again from the guides, and its repaired nets
 are estimated short. Setup repair that holds once routed, or a smaller reroute,
 is the next step for the ECO stage; the weight registers' launch under the
 port-fed gates is the next step for the lane's tree.
+
+The top on the r14 views
+------------------------
+
+The top was built on the r14 partitions' views (flow of 292d367): its pin
+zones and power grid of the previous pass, its own tree, and the ECO stage.
+Its tree puts the partition clock pins at 257.8 to 264.9 ps and the partitions'
+registers at 515.0 to 537.7 ps (``FLW-0031``, estimated wires); five registers
+still hang on the partition trunk's root (``FLW-0034``). Global routing has no
+overflow, and detailed routing ends with no router violation: the north-edge
+shorts of ``s_axil_rdata[20]`` and ``[21]`` and the lane-edge markers of r11 are
+gone. The ECO::
+
+    [INFO FLW-0041] setup pass (func mode), routed: setup 43.7 ps (TNS 0.0), hold 29.6 ps (TNS 0.0)
+    [INFO FLW-0041] setup pass (func mode), routed again: setup 53.9 ps (TNS 0.0), hold 22.2 ps (TNS 0.0)
+    [INFO FLW-0041] hold pass (func mode), routed: setup 15.3 ps (TNS 0.0), hold -182.2 ps (TNS -789.3)
+    [INFO FLW-0042] hold pass (func mode): 9143 cells not locked around the placer, 98 nets touched
+    [INFO FLW-0041] hold pass (func mode), routed again: setup -2.9 ps (TNS -2.9), hold -173.5 ps (TNS -327.2)
+    [INFO FLW-0041] shift pass (shift mode), routed: setup 3363.8 ps (TNS 0.0), hold 10.4 ps (TNS 0.0)
+
+The hold pass read SS and FF together, where the divided clock's capture path
+takes the slow corner's delays up to the divider (the artefact shown in the r12
+record), and repaired 98 nets against it. The top's ECO now reads hold with the
+fast corner alone (flow of e6bb4b5; not yet run). The final top, one corner a
+session in the flow's own report: setup +57.1 ps and hold +22.3 ps at SS, hold
++10.4 ps at FF. The top was not signed off in this pass.
+
+Flat timing on r14
+------------------
+
+``make flat-timing`` on the r14 final netlists and SPEF of all three levels; the
+SS corner had finished when this record was written (excerpt in
+``runs/excerpts/r14_flat_timing_SS_func.txt``)::
+
+    Timing (SS, func)    setup +7.0 ps, hold +0.6 ps
+    Timing (SS, shift)   setup +1792.7 ps, hold -59.7 ps (TNS -204.8, 7 endpoints, none on a partition boundary)
+    clk      insertion 516.8 ps (at most 595), skew 122.5 ps (at most 100)
+    clk_ctl  insertion 574.7 ps (at most 714), skew 121.8 ps (at most 100)
+    partition clock pins 218.3 to 232.9 ps after the clock pin (at most 250)
+    inside each partition 234.7 to 241.0 ps from its pin to its registers' mean (the plan's window is 270 to 320)
+
+.. list-table:: Flat, SS, functional mode
+   :header-rows: 1
+
+   * - item
+     - r11
+     - r14
+   * - setup
+     - -37.9 ps
+     - +7.0 ps
+   * - hold
+     - not met at FF (-4.5 ps)
+     - +0.6 ps (SS; TT and FF not finished)
+   * - insertion (clk)
+     - 661.3 ps
+     - 516.8 ps
+   * - skew (clk)
+     - 218.1 ps
+     - 122.5 ps
+   * - shift-mode hold
+     - -33.9 ps
+     - -59.7 ps (7 endpoints)
+
+Flat setup passes at SS even though the lane alone misses by 31.3 ps: in the
+flat run the reset and ``wt_valid`` arrive from the top's own registers, not at
+the budget's 400 ps. Inside each partition the registers spread over about
+96 ps in this flat reading (for example lane 0, 407.3 to 504.2 ps), against
+25 to 32 ps after the tree with estimated wires; the routed clock wires, not
+the estimate, set the skew, and that gap is the next cause to study for class A.
