@@ -329,3 +329,13 @@ the budget's 400 ps. Inside each partition the registers spread over about
 96 ps in this flat reading (for example lane 0, 407.3 to 504.2 ps), against
 25 to 32 ps after the tree with estimated wires; the routed clock wires, not
 the estimate, set the skew, and that gap is the next cause to study for class A.
+
+The r15 lane's ECO then went on::
+
+    [INFO FLW-0041] hold pass (func mode), routed: setup -18.6 ps (TNS -82.7), hold -0.4 ps (TNS -0.4)
+    [INFO FLW-0041] hold pass (func mode), routed again: setup -21.4 ps (TNS -97.5), hold 5.4 ps (TNS 0.0)
+    [INFO FLW-0042] shift pass (shift mode): 3361 cells not locked around the placer, 0 nets touched
+
+and its final database, one corner a session in the flow's own report, gives
+setup -18.2 ps (TNS -42.8) and hold +19.0 ps at SS, and hold +5.4 ps at FF. It
+has no router violation. It was not signed off in this pass.

@@ -333,10 +333,10 @@ router's violation count.
    * - r15
      - nrx_lane
      - as r14a, gates fed from a port drive their registers directly, ECO keeps its input when setup gets worse
-     - ECO stage (cut short by the session's end)
-     - +5.2 (tree), -24.6 (global route), -18.6 (routed)
-     - -69.3 (routed)
-     - +15.5 SS (routed)
+     - GDS
+     - +5.2 (tree), -24.6 (global route), -18.6 (routed), -18.2 (final, SS alone)
+     - -42.8
+     - +5.4 FF (final)
      - 0
      - 0 (route)
      - 9,906 (tree)

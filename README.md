@@ -8,7 +8,7 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 (`slough_nrx`), one head partition (`nrx_head`) and four lane partitions
 (`nrx_lane`), with 19 SRAMs.
 
-![Routed top: the head column on the west side, the four lanes around the crossbar band](runs/pictures/slough_nrx_route.png)
+![The assembled design (r14): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
 The design is **not signed off**. r14 rebuilt both partitions from a clean
 checkout with the registers balanced on their own clock arrival after the tree
@@ -18,10 +18,15 @@ The r14 head passes `signoff` in every check but one: hold at FF misses by
 1.25 ps on one port path (`SIGNOFF FAIL` on that run only because four pending
 rows no longer failed; they are removed). The r14 lane reached GDS at -31.3 ps
 of setup (the flow's own report at SS) on the weight gate's enable; r15 lets
-that gate drive its registers directly and was in its ECO stage, at -18.6 ps
-routed, when this pass ended, so no lane has been signed off since r11. The top
-was rebuilt on the r14 partitions' views (see the r14 run record); its last `signoff`
-run and flat timing are r11's. Every miss is listed in `signoff/pending`. The
+that gate drive its registers directly and reached GDS at -18.2 ps (weight
+data into the depthwise partial sums; hold +5.4 ps at FF), but was not signed
+off in this pass, so no lane has been signed off since r11. The top
+was rebuilt on the r14 partitions' views: it routes with no router violation
+and meets setup (+57.1 ps) and hold (+22.3 ps at SS, +10.4 ps at FF) in the
+flow's own report, but has not been signed off since r11. Flat timing on r14
+(SS, the one corner finished in this pass) meets functional setup (+7.0 ps) and
+hold (+0.6 ps) and the 595 ps insertion (516.8 ps), and misses skew (122.5 ps
+against 100) and shift-mode hold (-59.7 ps on 7 endpoints inside the top). Every miss is listed in `signoff/pending`. The
 RTL is frozen (see the implementation plan).
 
 ## Targets and results
@@ -35,13 +40,14 @@ on views written before routing.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
-| clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -31.3 ps (flow report at SS, r14a), -18.6 ps routed before the ECO (r15) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
+| clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -18.2 ps (flow report at SS, r15; -31.3 ps in r14a) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
-| hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +3.6 ps (FF, flow report) | r14b, r14a |
+| hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +5.4 ps (FF, flow report) | r14b, r15 |
+| flat timing, functional | setup and hold met | setup +7.0 ps, hold +0.6 ps at SS (TT and FF not read in this pass); shift-mode hold -59.7 ps at SS | r14, `make flat-timing` |
 | routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
 | clock pin slew at TT | at most 60 ps | head passes (70.4 ps in r12, 176.8 ps in r11) | r14b |
-| routing | no router violation | lane 0, head 1, top 13 after 20 iterations (2 shorts) | r11 |
-| global routing overflow | none | lane 0, head 0, top 0 (303,316 before the head column, r09) | r11 |
+| routing | no router violation | lane 0, head 0, top 0 (13 in r11) | r14 |
+| global routing overflow | none | lane 0, head 0, top 0 | r14 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
 | head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r11, `make latency-netlist` |
@@ -53,8 +59,8 @@ on views written before routing.
 | SLVT share | at most 25% | lane 2.7%, head 1.5%, top 0.7% after routing | r11 |
 | outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r11 |
 | channels | at most 12 um | 10.368 um, all four | r11 |
-| insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 661.3 ps; `clk_ctl` 649.0 ps | r11 |
-| skew | 100 ps | flat 218.1 ps; inside a partition 75 ps (head) to 112 ps (lane) | r11 |
+| insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 516.8 ps; `clk_ctl` 574.7 ps (SS) | r14 (flow of 292d367), `make flat-timing` |
+| skew | 100 ps | flat 122.5 ps (`clk_ctl` 121.8 ps), SS; 218.1 ps in r11 | r14, `make flat-timing` |
 | register arrival inside a partition | within the plan's 270 to 320 ps | lane 306.3 to 331.7 ps, head 278.1 to 310.0 ps after the pin (after the tree, estimated wires) | r14a, r14b |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
 | static IR drop | 2.0% top, 1.0% partitions | top 2.60%, lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
