@@ -339,3 +339,26 @@ The r15 lane's ECO then went on::
 and its final database, one corner a session in the flow's own report, gives
 setup -18.2 ps (TNS -42.8) and hold +19.0 ps at SS, and hold +5.4 ps at FF. It
 has no router violation. It was not signed off in this pass.
+
+Sign-off of the r14 top, in part
+--------------------------------
+
+``signoff run signoff/slough_nrx.toml --only routing,slack,clocks,electrical,ir``
+on the r14 top (so no sign-off; DRC, LVS and the rest were not run)::
+
+    OPEN  slack        27 of 30 items passed
+            fail hold/shift/SS: -0.034653 ns (at least 0), s_axil_arvalid to u_regs/read_ready_q$_SDFF_PN0_/D; 4 of 4550 endpoints miss
+            fail hold/shift/TT: -0.029804 ns (at least 0), s_axil_bready to u_regs/bvalid_q$_SDFFE_PN0P_/D; 7 of 4550 endpoints miss
+            fail hold/shift/FF: -0.035742 ns (at least 0), s_axil_bready to u_regs/bvalid_q$_SDFFE_PN0P_/D; 7 of 4550 endpoints miss
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row slough_nrx:electrical: remove the row
+    OPEN  clocks       11 of 13 items passed
+            fail slew/func/TT: 88.652 ps (at most 60), u_regs/ctrl_q[1]$_SDFFE_PN0P_/CLK; 1 of 1349 pins over
+    FAIL  routing      5 of 6 items passed
+            fail pending/*: nothing fails under the pending row slough_nrx:routing: remove the row
+
+Setup passes at every corner, routing and electrical pass (their rows are
+removed). The shift-mode hold misses are the ones the ECO's two-corner shift
+pass read as +10.4 ps; flat timing finds the same 7 endpoints (-59.7 ps at SS,
+-35.1 ps at TT). The top's ECO now repairs hold with the fast corner alone. The
+clock slew miss is on one clk_ctl register of the register file.
