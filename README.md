@@ -23,7 +23,10 @@ data into the depthwise partial sums; hold +5.4 ps at FF), but was not signed
 off in this pass, so no lane has been signed off since r11. The top
 was rebuilt on the r14 partitions' views: it routes with no router violation
 and meets setup (+57.1 ps) and hold (+22.3 ps at SS, +10.4 ps at FF) in the
-flow's own report, but has not been signed off since r11. Flat timing on r14
+flow's own report. A partial `signoff` run on it (routing, slack, clocks,
+electrical) passes routing, electrical and setup, and misses shift-mode hold by
+up to 35.7 ps on 7 register-file endpoints on `clk_ctl` and clock slew on one
+register (88.7 ps at TT); its full sign-off was not run. Flat timing on r14
 (SS, the one corner finished in this pass) meets functional setup (+7.0 ps) and
 hold (+0.6 ps) and the 595 ps insertion (516.8 ps), and misses skew (122.5 ps
 against 100) and shift-mode hold (-59.7 ps on 7 endpoints inside the top). Every miss is listed in `signoff/pending`. The
