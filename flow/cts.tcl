@@ -5,6 +5,7 @@ set_parasitics
 read_constraints $root/constraints/${level}_func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 set block [ord::get_db_block]
+source $root/flow/hold.tcl
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own and clock them about 150 ps
@@ -180,15 +181,19 @@ set_max_transition 50 [get_clocks clk] -clock_path
 
 # PORT-FED GATES
 # A gate whose enable comes from an input port drives its registers itself, through no buffer
-# level, as an ICGx3. The tree builder gave such gates up to two levels below them, so that
+# level. The tree builder gave such gates up to two levels below them, so that
 # their clock pins had to switch about 125 ps ahead of the registers' mean, and the ports'
 # paths into their enables, which fan out to every copy across the block, missed at the lane's
 # weight gate by 10.3 ps (wt_valid, routed) and 50.7 ps (rst_n, after the ECO's setup pass), r14.
-# A copy holds at most 24 registers within 30 um, which an ICGx3 drives within the tree's slew
-# target. Its registers then land early, and the early-leaf step pads the gate's clock input,
-# so that the gate switches about one gate delay ahead of the mean.
+# A copy holds at most 24 registers within 30 um. Its registers then land early, and the
+# early-leaf step pads the gate's clock input, so that the gate switches one gate delay ahead
+# of the mean. The gate is an ICGx5 in SLVT: as an ICGx3 in LVT (r15) it took about 85 ps and
+# gave its registers 40 ps of clock slew, so that the weight registers launched 13 ps after
+# the mean, routed, and missed setup into the depthwise partial sums by 18.2 ps. The ICGx5 in
+# SLVT takes about 30% less delay and half the slew at the same load (the SS Liberty tables),
+# which the gate's clock input gets back as later switching, ahead of the enables' paths.
 set collapsed 0
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 foreach name $port_fed_names {
     set gate [$block findInst $name]
     if {$gate eq "NULL"} continue
@@ -579,14 +584,16 @@ if {[info exists ::env(NRX_STOP)] && $::env(NRX_STOP) eq "tree"} {
 }
 
 # REPAIR
-# Setup is repaired in the functional mode. Hold is repaired with the scan enable free, so that
-# shift paths get their hold buffers too. The margins leave room for flat timing, which sees
-# hold inside a partition a few ps worse than the partition alone.
+# Setup is repaired in the functional mode. Hold is repaired in the functional mode, and again
+# with the scan enable held high, which times the shift paths into the scan inputs as the
+# shift mode does. The scan enable is a constant in both of sign-off's modes, so its own pins
+# are not repaired: with the scan enable left free (r15), hold repair timed it into every
+# register's SE pin with a minimum input delay of zero (2,714 endpoints, 3,884 buffers in the
+# lane). The margins leave room for flat timing, which sees hold inside a partition a few ps
+# worse than the partition alone.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_both_modes 8
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -80,8 +80,8 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The setup pass repairs slew and setup. The hold pass repairs hold with the scan enable free in
-# the partitions, and the shift pass hold in the shift mode. Setup keeps a small margin. Hold
+# The setup pass repairs slew and setup. The hold pass repairs hold in the functional mode, and
+# the shift pass hold in the shift mode. Setup keeps a small margin. Hold
 # keeps 10 ps: repaired with 5 ps on estimated wires, the r14 head lost about 7 ps of hold once
 # routed again in each hold pass (func +5.0 to +2.8 ps, shift +5.3 to -2.3 ps), and its final
 # database missed hold at FF by 1.2 ps on a port path.
@@ -91,13 +91,9 @@ if {$pass eq "setup"} {
     # Buffer removal crashed repair on the routed lane (signal 11 in its first move, r12).
     repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
 } elseif {$pass eq "hold"} {
-    if {$level ne "slough_nrx"} {
-        unset_case_analysis [get_ports scan_en]
-    }
+    # The scan enable stays low here: sign-off never times it (it is a constant in both modes),
+    # and the shift pass repairs the scan inputs.
     repair_timing -hold -hold_margin 10
-    if {$level ne "slough_nrx"} {
-        set_case_analysis 0 [get_ports scan_en]
-    }
 } else {
     repair_timing -hold -hold_margin 10
 }

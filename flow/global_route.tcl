@@ -5,6 +5,7 @@ set_parasitics
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
+source $root/flow/hold.tcl
 
 # SCAN ENABLE
 # Under the functional mode's case analysis the scan enable is a constant, which repair leaves
@@ -52,19 +53,27 @@ write_db $build/6_2_grt_raw.odb
 
 # REPAIR ON GLOBAL ROUTES
 # Setup lost about 50 ps from global routes to the extracted wires in r11, part of it to clock
-# skew, so repair keeps 15 ps and slew a margin of 20%.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 15 -skip_gate_cloning
-# In the partitions hold is repaired with the scan enable free, at the top in the functional
-# mode only, as after the tree.
-if {$level ne "slough_nrx"} {
-    unset_case_analysis [get_ports scan_en]
+# skew, so repair keeps 15 ps and slew a margin of 20%. Hold is repaired in both modes, as after
+# the tree. Legalizing the repaired cells and routing their nets again took back what repair
+# had won: in the r15 lane setup repair ended at +15.0 ps, and the stage's report read -24.6 ps
+# after hold repair, legalization (cells moved up to 19 um) and incremental routing. So repair
+# runs again on the new routes, up to three rounds, until setup holds a third of its margin.
+for {set round 0} {$round < 3} {incr round} {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 15 -skip_gate_cloning
+    if {$round == 0} {
+        repair_hold_both_modes 10
+    } else {
+        repair_timing -hold -hold_margin 10
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_2_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    utl::info FLW 44 [format "global-route repair round %d: setup %.1f ps, hold %.1f ps after legalizing and routing again" \
+        $round [worst_slack -max] [worst_slack -min]]
+    if {[worst_slack -max] >= 5.0} break
 }
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_2_congestion_repair.rpt
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
