@@ -179,22 +179,31 @@ estimate_parasitics -placement
 read_sdc $root/constraints/${level}_func.sdc
 set_max_transition 50 [get_clocks clk] -clock_path
 
-# PORT-FED GATES
-# A gate whose enable comes from an input port drives its registers itself, through no buffer
-# level. The tree builder gave such gates up to two levels below them, so that
-# their clock pins had to switch about 125 ps ahead of the registers' mean, and the ports'
-# paths into their enables, which fan out to every copy across the block, missed at the lane's
-# weight gate by 10.3 ps (wt_valid, routed) and 50.7 ps (rst_n, after the ECO's setup pass), r14.
-# A copy holds at most 24 registers within 30 um. Its registers then land early, and the
-# early-leaf step pads the gate's clock input, so that the gate switches one gate delay ahead
-# of the mean. The gate is an ICGx5 in SLVT: as an ICGx3 in LVT (r15) it took about 85 ps and
-# gave its registers 40 ps of clock slew, so that the weight registers launched 13 ps after
-# the mean, routed, and missed setup into the depthwise partial sums by 18.2 ps. The ICGx5 in
-# SLVT takes about 30% less delay and half the slew at the same load (the SS Liberty tables),
-# which the gate's clock input gets back as later switching, ahead of the enables' paths.
+# GATES DRIVE THEIR REGISTERS
+# Every clock gate copy drives its registers itself, through no buffer level. A copy holds at
+# most 24 registers within 30 um (GATE CLONES), which an ICGx5 in SLVT drives within the tree's
+# slew target (46 ps at 20 fF at SS, the Liberty tables). The tree builder had put a root and
+# two BUFx24 below each copy (r15 lane: 1,715 BUFx24, about 800 um2 or 4.6 points of
+# utilization), and these levels made the gates switch up to 125 ps ahead of their registers:
+# the ports' paths into the weight gate's enables, which fan out to every copy across the
+# block, missed by 10.3 ps (wt_valid, routed) and 50.7 ps (rst_n, after the ECO's setup pass)
+# in r14, and in r15, where only the gates fed from a port drove their registers as an ICGx3 in
+# LVT, the weight registers launched 13 ps after the mean with 40 ps of clock slew and missed
+# setup into the depthwise partial sums by 18.2 ps. The ICGx5 in SLVT takes about 30% less
+# delay than the ICGx3 in LVT and half the slew at the same load. The registers then land
+# early, and the early-leaf step below pads the gate's clock input, so that each gate switches
+# one gate delay ahead of the mean. A gate below another gate, or one with more than 24
+# registers, keeps its tree.
 set collapsed 0
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-foreach name $port_fed_names {
+# The gates are listed by name first, since the loop removes buffers from the block.
+set gate_names {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_names [$inst getName]
+    }
+}
+foreach name $gate_names {
     set gate [$block findInst $name]
     if {$gate eq "NULL"} continue
     set gated [[$gate findITerm GCLK] getNet]
@@ -226,7 +235,7 @@ foreach name $port_fed_names {
             }
         }
     }
-    if {$nested} continue
+    if {$nested || [llength $pins] > 24} continue
     foreach iterm $pins {
         if {[$iterm getNet] ne $gated} {
             $iterm disconnect
@@ -245,7 +254,7 @@ foreach name $port_fed_names {
     incr collapsed
 }
 estimate_parasitics -placement
-utl::info FLW 30 "$collapsed gates fed from a port drive their registers directly"
+utl::info FLW 30 "$collapsed clock gates drive their registers directly"
 
 # Sinks below a clock net, through buffers but not through clock gates: {pins gates nets}
 proc clock_fanout {net} {
