@@ -88,6 +88,14 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
+# The walk above stops at the divider's gate, so the divided clock's tree gets its own. In r14
+# one register file flop stayed on a branch net of clk_ctl, 60 um from its driver, and its clock
+# pin had 88.7 ps of slew at TT in sign-off.
+set divided [$block findNet clk_ctl]
+if {$divided eq "NULL"} {
+    fail "no clk_ctl net below the divider's gate" 37
+}
+move_to_leaves $divided
 
 # PARTITION TRUNK
 # The clock pin's M7 wire crosses lane 3 into the crossbar band, where the root buffer stands. The
@@ -225,6 +233,8 @@ set groups {}
 set group_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    # The partitions' clock pins are balanced above, on the trunk.
+    if {[[[$iterm getInst] getMaster] getName] in $partition_masters} continue
     set net [$iterm getNet]
     while {1} {
         set driver [$net getFirstOutput]
