@@ -162,6 +162,47 @@ global_connect
 detailed_placement
 utl::info FLW 25 "$cloned clock gate copies added; $port_fed_gates gates fed from a port, $single of them left single, $shared sharing their enable net"
 
+# GATES DRIVE THEIR REGISTERS
+# Every clock gate copy drives its registers itself, through no buffer level, as an ICGx5 in
+# SLVT. A copy holds at most 24 registers within 30 um (GATE CLONES), which the ICGx5 drives
+# within the tree's slew target (46 ps at 20 fF at SS, the Liberty tables). Left to itself, the
+# tree builder put a root and two BUFx24 below each copy (r15 lane: 1,715 BUFx24, about 800 um2
+# or 4.6 points of utilization), and these levels made the gates switch up to 125 ps ahead of
+# their registers. The ports' paths into the weight gate's enables, which fan out to every copy
+# across the block, then missed by 10.3 ps (wt_valid, routed) and 50.7 ps (rst_n, after the
+# ECO's setup pass) in r14. In r15, where only the gates fed from a port drove their registers,
+# as ICGx3 in LVT, the weight registers launched 13 ps after the mean with 40 ps of clock slew
+# and missed setup into the depthwise partial sums by 18.2 ps. The ICGx5 in SLVT takes about 30%
+# less delay than the ICGx3 in LVT and half the slew at the same load.
+# The tree is built on the clock net alone, so the builder leaves the gates' nets as they are
+# and takes each gate's clock input as a sink. Removing the builder's buffers afterwards with
+# odb left the timer with a stale pin, and repair crashed (ORD-2018, signal 11). A gate above
+# another gate, or with more than 24 registers, keeps a tree of its own below it.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set tree_nets [list [[[$block findBTerm clk] getNet] getName]]
+set direct 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks 0
+    set nested 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr sinks
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set nested 1
+        }
+    }
+    if {$nested || $sinks > 24} {
+        lappend tree_nets [$gated getName]
+        continue
+    }
+    $inst swapMaster $gate_master
+    incr direct
+}
+utl::info FLW 30 "$direct clock gates drive their registers directly, [expr {[llength $tree_nets] - 1}] gated nets get a tree"
+
 # TREE
 # SLVT buffers, BUFx12 below the root, with clock wires estimated on M5. The clock buffers are
 # a few hundred cells, well inside the SLVT share, and take about 40 ps off the insertion delay.
@@ -170,7 +211,7 @@ set_max_transition 50 [get_clocks clk] -clock_path
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none -clk_nets $tree_nets
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $root/flow/clock_leaves.tcl
@@ -179,82 +220,6 @@ estimate_parasitics -placement
 read_sdc $root/constraints/${level}_func.sdc
 set_max_transition 50 [get_clocks clk] -clock_path
 
-# GATES DRIVE THEIR REGISTERS
-# Every clock gate copy drives its registers itself, through no buffer level. A copy holds at
-# most 24 registers within 30 um (GATE CLONES), which an ICGx5 in SLVT drives within the tree's
-# slew target (46 ps at 20 fF at SS, the Liberty tables). The tree builder had put a root and
-# two BUFx24 below each copy (r15 lane: 1,715 BUFx24, about 800 um2 or 4.6 points of
-# utilization), and these levels made the gates switch up to 125 ps ahead of their registers:
-# the ports' paths into the weight gate's enables, which fan out to every copy across the
-# block, missed by 10.3 ps (wt_valid, routed) and 50.7 ps (rst_n, after the ECO's setup pass)
-# in r14, and in r15, where only the gates fed from a port drove their registers as an ICGx3 in
-# LVT, the weight registers launched 13 ps after the mean with 40 ps of clock slew and missed
-# setup into the depthwise partial sums by 18.2 ps. The ICGx5 in SLVT takes about 30% less
-# delay than the ICGx3 in LVT and half the slew at the same load. The registers then land
-# early, and the early-leaf step below pads the gate's clock input, so that each gate switches
-# one gate delay ahead of the mean. A gate below another gate, or one with more than 24
-# registers, keeps its tree.
-set collapsed 0
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-# The gates are listed by name first, since the loop removes buffers from the block.
-set gate_names {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gate_names [$inst getName]
-    }
-}
-foreach name $gate_names {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} continue
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    set pins {}
-    set cells {}
-    set nets {}
-    set nested 0
-    set queue [list $gated]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match ICG* $master]} {
-                set nested 1
-            } elseif {[[$iterm getMTerm] getName] in {CLK clk} && ![string match BUF* $master]} {
-                lappend pins $iterm
-            } elseif {[string match BUF* $master] || [string match clkload* [$inst getName]]} {
-                lappend cells $inst
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
-                        lappend nets [$out getNet]
-                    }
-                }
-            }
-        }
-    }
-    if {$nested || [llength $pins] > 24} continue
-    foreach iterm $pins {
-        if {[$iterm getNet] ne $gated} {
-            $iterm disconnect
-            $iterm connect $gated
-        }
-    }
-    foreach inst $cells {
-        odb::dbInst_destroy $inst
-    }
-    foreach net $nets {
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
-    }
-    $gate swapMaster $gate_master
-    incr collapsed
-}
-estimate_parasitics -placement
-utl::info FLW 30 "$collapsed clock gates drive their registers directly"
 
 # Sinks below a clock net, through buffers but not through clock gates: {pins gates nets}
 proc clock_fanout {net} {
@@ -373,144 +338,160 @@ utl::info FLW 22 [format "%d leaf nets, %d registers from %.1f to %.1f ps, mean 
 # or take 15 ps. A gate's clock input loads the new net with about 1 fF. A branch that lands
 # early is padded below with the early leaves. Two rounds, each timed once: timing every
 # candidate took minutes a move.
-set ungated_nets [lindex [clock_fanout $clock_net] 2]
-set ungated {}
-foreach net $ungated_nets {
-    dict set ungated [$net getName] 1
-}
-set driver_arrival {}
-foreach net $ungated_nets {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        lassign [[$driver getInst] getLocation] x y
-        lappend driver_arrival [list $net [pin_arrival $driver] $x $y]
+proc move_late_leaves {} {
+    global block clock_net target
+    set target [mean_arrival [leaf_registers $clock_net]]
+    set ungated_nets [lindex [clock_fanout $clock_net] 2]
+    set ungated {}
+    foreach net $ungated_nets {
+        dict set ungated [$net getName] 1
     }
-}
-set moved 0
-set movers {}
-for {set round 0} {$round < 2} {incr round} {
+    set driver_arrival {}
+    foreach net $ungated_nets {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+            lappend driver_arrival [list $net [pin_arrival $driver] $x $y]
+        }
+    }
+    set moved 0
     set movers {}
-    foreach leaf [clock_leaves $clock_net] {
-        lassign $leaf net driver branches pins gate
-        if {$driver eq "NULL" || $branches > 0} continue
-        set late [expr {[mean_arrival $pins] - $target}]
-        if {$late <= 10.0} continue
-        if {$gate ne ""} {
-            set input [$gate findITerm CLK]
-        } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set input [[$driver getInst] findITerm A]
-        } else {
-            continue
-        }
-        set name [[$input getInst] getName]
-        if {![dict exists $movers $name] || [lindex [dict get $movers $name] 1] < $late} {
-            dict set movers $name [list $input $late]
-        }
-    }
-    set count 0
-    dict for {name entry} $movers {
-        lassign $entry input late
-        set old [$input getNet]
-        if {![dict exists $ungated [$old getName]]} continue
-        set wanted [expr {[pin_arrival $input] - $late}]
-        lassign [[$input getInst] getLocation] x y
-        set best ""
-        foreach entry $driver_arrival {
-            lassign $entry net arrival dx dy
-            if {$net eq $old || abs($arrival - $wanted) > 15.0} continue
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+    for {set round 0} {$round < 2} {incr round} {
+        set movers {}
+        foreach leaf [clock_leaves $clock_net] {
+            lassign $leaf net driver branches pins gate
+            if {$driver eq "NULL" || $branches > 0} continue
+            set late [expr {[mean_arrival $pins] - $target}]
+            if {$late <= 10.0} continue
+            if {$gate ne ""} {
+                set input [$gate findITerm CLK]
+            } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set input [[$driver getInst] findITerm A]
+            } else {
+                continue
+            }
+            set name [[$input getInst] getName]
+            if {![dict exists $movers $name] || [lindex [dict get $movers $name] 1] < $late} {
+                dict set movers $name [list $input $late]
             }
         }
-        if {$best eq ""} continue
-        $input disconnect
-        $input connect $best
-        incr count
+        set count 0
+        dict for {name entry} $movers {
+            lassign $entry input late
+            set old [$input getNet]
+            if {![dict exists $ungated [$old getName]]} continue
+            set wanted [expr {[pin_arrival $input] - $late}]
+            lassign [[$input getInst] getLocation] x y
+            set best ""
+            foreach entry $driver_arrival {
+                lassign $entry net arrival dx dy
+                if {$net eq $old || abs($arrival - $wanted) > 15.0} continue
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            $input disconnect
+            $input connect $best
+            incr count
+        }
+        incr moved $count
+        estimate_parasitics -placement
+        set registers [leaf_registers $clock_net]
+        set target [mean_arrival $registers]
+        if {$count == 0} break
     }
-    incr moved $count
-    estimate_parasitics -placement
-    set registers [leaf_registers $clock_net]
-    set target [mean_arrival $registers]
-    if {$count == 0} break
-}
 
-# A buffer chain that fed only a moved input now drives nothing and goes.
-set removed 0
-while 1 {
-    set idle {}
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            lappend idle $inst
+    # A buffer chain that fed only a moved input now drives nothing and goes.
+    set removed 0
+    while 1 {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                lappend idle $inst
+            }
+        }
+        if {[llength $idle] == 0} break
+        foreach inst $idle {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
         }
     }
-    if {[llength $idle] == 0} break
-    foreach inst $idle {
-        set net [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-    }
+    estimate_parasitics -placement
+    set registers [leaf_registers $clock_net]
+    set arrivals [lmap pin $registers {pin_arrival $pin}]
+    set target [mean_arrival $registers]
+    utl::info FLW 29 [format "%d moves of late branches, %d idle buffers removed: registers from %.1f to %.1f ps, mean %.1f ps" \
+        $moved $removed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }
-estimate_parasitics -placement
-set registers [leaf_registers $clock_net]
-set arrivals [lmap pin $registers {pin_arrival $pin}]
-set target [mean_arrival $registers]
-utl::info FLW 29 [format "%d moves of late branches, %d idle buffers removed: registers from %.1f to %.1f ps, mean %.1f ps" \
-    $moved $removed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
 
 # EARLY LEAVES
 # The gates' clock inputs now switch up to 130 ps ahead of the registers that launch their
 # enables; the repair below and the ECO stage time those gating checks like any other path.
-set leaves [clock_leaves $clock_net]
-set padded 0
-set skipped 0
-set pad_delay 20.0
-for {set round 0} {$round < 5} {incr round} {
-    set inserted {}
-    foreach leaf $leaves {
-        lassign $leaf net driver branches pins
-        if {$driver eq "NULL" || $branches > 0} {
-            if {$round == 0 && $target - [mean_arrival $pins] > $pad_delay / 2} {
-                incr skipped
+proc pad_early_leaves {} {
+    global block clock_net target padded dbu
+    set skipped 0
+    set leaves [clock_leaves $clock_net]
+    set pad_delay 20.0
+    for {set round 0} {$round < 5} {incr round} {
+        set inserted {}
+        foreach leaf $leaves {
+            lassign $leaf net driver branches pins
+            if {$driver eq "NULL" || $branches > 0} {
+                if {$round == 0 && $target - [mean_arrival $pins] > $pad_delay / 2} {
+                    incr skipped
+                }
+                continue
             }
-            continue
+            set before [mean_arrival $pins]
+            if {$target - $before <= $pad_delay / 2} continue
+            set inst [$driver getInst]
+            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$input] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkpad_${padded} -net_name clkpad_net_${padded}
+            incr padded
+            lappend inserted [list $pins $before]
         }
-        set before [mean_arrival $pins]
-        if {$target - $before <= $pad_delay / 2} continue
-        set inst [$driver getInst]
-        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$input] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name clkpad_${padded} -net_name clkpad_net_${padded}
-        incr padded
-        lappend inserted [list $pins $before]
+        if {[llength $inserted] == 0} break
+        estimate_parasitics -placement
+        set sum 0.0
+        foreach entry $inserted {
+            lassign $entry pins before
+            set sum [expr {$sum + [mean_arrival $pins] - $before}]
+        }
+        set pad_delay [expr {max(4.0, $sum / [llength $inserted])}]
+        utl::info FLW 23 [format "leaf balancing round %d: %d delay buffers of %.1f ps on average" \
+            $round [llength $inserted] $pad_delay]
     }
-    if {[llength $inserted] == 0} break
-    estimate_parasitics -placement
-    set sum 0.0
-    foreach entry $inserted {
-        lassign $entry pins before
-        set sum [expr {$sum + [mean_arrival $pins] - $before}]
+    foreach inst [$block getInsts] {
+        if {[string match *clkpad_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
     }
-    set pad_delay [expr {max(4.0, $sum / [llength $inserted])}]
-    utl::info FLW 23 [format "leaf balancing round %d: %d delay buffers of %.1f ps on average" \
-        $round [llength $inserted] $pad_delay]
-}
-foreach inst [$block getInsts] {
-    if {[string match *clkpad_* [$inst getName]]} {
-        $inst setDoNotTouch 1
+    if {$skipped > 0} {
+        utl::warn FLW 26 "$skipped early leaf nets also drive clock cells and were not padded"
     }
 }
-if {$skipped > 0} {
-    utl::warn FLW 26 "$skipped early leaf nets also drive clock cells and were not padded"
-}
+
+# The mean moves as branches move and leaves are padded, so both steps run twice. In the head
+# with every gate driving its registers, one pass left 360 free registers 30 to 42 ps after
+# the mean (248.5 to 308.0 ps after the tree).
+set padded 0
+move_late_leaves
+pad_early_leaves
+move_late_leaves
+pad_early_leaves
 set registers {}
 foreach leaf [clock_leaves $clock_net] {
     lappend registers {*}[lindex $leaf 3]
