@@ -439,6 +439,7 @@ proc move_late_leaves {} {
 # enables; the repair below and the ECO stage time those gating checks like any other path.
 proc pad_early_leaves {} {
     global block clock_net target padded dbu
+    set target [mean_arrival [leaf_registers $clock_net]]
     set skipped 0
     set leaves [clock_leaves $clock_net]
     set pad_delay 20.0
@@ -484,13 +485,12 @@ proc pad_early_leaves {} {
     }
 }
 
-# The mean moves as branches move and leaves are padded, so both steps run twice. In the head
-# with every gate driving its registers, one pass left 360 free registers 30 to 42 ps after
-# the mean (248.5 to 308.0 ps after the tree).
+# The pads raise the mean, so they are placed twice. A second round of moves after the pads
+# made the latest registers later (head: 277.9 to 294.1 ps), since a moved input loads the
+# net that it joins.
 set padded 0
 move_late_leaves
 pad_early_leaves
-move_late_leaves
 pad_early_leaves
 set registers {}
 foreach leaf [clock_leaves $clock_net] {
