@@ -19,11 +19,14 @@ a view cannot be written, when a Liberty file is not at its own corner and when
 the top's GDS does not hold the partitions' own layouts. ``make handoff-fault``
 shows each of these failures on a bad input.
 
-The final run, r12, has not been made yet. None of its views has been written,
-so this section gives no size, checksum or hierarchy of them. So far the
-target has run on a trial set from placed databases (``HANDOFF_STAGE=place``),
-where every check passed and ``make handoff-fault`` caught every fault, and
-once more on the same placed databases standing in for final ones.
+No final run has been made yet. The target has run on the most recent complete
+set, r14 (lane r14a, head r14b and the top built on their views), where every
+view was written and every check passed (``HANDOFF PASS``). The partitions'
+LEF, Liberty and clock latency files written again from the final databases
+were the same as those in the runs' own ``views/`` folders. The run column
+below names that set. Earlier, the target ran on a trial set from placed
+databases (``HANDOFF_STAGE=place``), where ``make handoff-fault`` caught every
+fault.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,7 @@ once more on the same placed databases standing in for final ones.
      - ``flow/gds.sh`` (KLayout) from ``6_final.def``, with the cells' layouts
        and, at the top, the partitions' own GDS merged in. The SRAM cells are
        empty abstracts.
-     - r12
+     - r14
    * - abstract
      - ``LEVEL.lef``
      - all
@@ -47,35 +50,35 @@ once more on the same placed databases standing in for final ones.
        partitions (M1 to M6 blocked, supply pins on M6),
        ``scripts/handoff/top_abstract.tcl`` for the top (every layer that it
        uses blocked)
-     - r12
+     - r14
    * - timing model
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - partitions
      - ``write_timing_model`` in ``flow/views.tcl`` on ``6_final.odb`` and
        ``6_final.spef``, one openroad session for each corner
-     - r12
+     - r14
    * - clock latency
      - ``LEVEL_clock_slow.txt`` and the other corners
      - partitions
      - ``flow/views.tcl`` (mean, least and greatest clock arrival at the
        registers)
-     - r12
+     - r14
    * - netlist
      - ``LEVEL.v``
      - all
      - ``write_verilog`` in ``flow/finish.tcl``, without fill, decap or tap
        cells
-     - r12
+     - r14
    * - parasitics
      - ``LEVEL.spef``
      - all
      - OpenRCX in ``flow/finish.tcl`` with the platform's rules
-     - r12
+     - r14
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - all
      - the committed SDC of each mode
-     - r12
+     - r14
 
 The GDS, netlist, SPEF and SDC files are copied unchanged. The partitions' LEF
 and Liberty files are written again from the final database by the flow's own
@@ -118,7 +121,20 @@ prints its cell hierarchy. It fails unless the top cell holds four instances
 of ``nrx_lane`` and one of ``nrx_head``, each with shapes and placed cells of
 its own, and unless each partition cell has exactly the shapes and instances
 of that partition's own GDS. Its report is ``build/handoff/gds_hierarchy.txt``.
-The final run's report goes here once r12 is made.
+On the r14 set it reported::
+
+    slough_nrx/slough_nrx.gds: 203 cells, top cells ['slough_nrx'], dbu 0.00025 um
+      slough_nrx: 170832 shapes of its own, box 432.000 x 362.880 um at (0.000, 0.000)
+              1 x nrx_head (with layout)
+              4 x nrx_lane (with layout)
+        nrx_lane: 687147 shapes of its own, box 164.160 x 146.880 um at (0.000, 0.000)
+                4 x fakeram_256x128 (empty)
+          against nrx_lane/nrx_lane.gds: 687147 shapes, 1083645 instances, the same
+        nrx_head: 797507 shapes of its own, box 72.576 x 362.880 um at (0.000, 0.000)
+                1 x fakeram_256x128 (empty)
+                2 x fakeram_256x64 (empty)
+          against nrx_head/nrx_head.gds: 797507 shapes, 1345166 instances, the same
+    GDS PASS slough_nrx
 
 The top's DRC and LVS on the merged layout are the ``drc`` and ``lvs`` checks
 of the top's sign-off run, which read ``build/slough_nrx/6_final.gds``. The
@@ -496,9 +512,11 @@ root drives a hub at the band's centre, between the lanes' inner corners, and
 the hub drives one BUFx12 at each partition clock pin, with a middle stage on
 the way to the head. The top's own registers hang on a tree of their own from
 the same pin, whose root is moved up into the band beside the trunk's. Inside
-each partition the tree is built from the partition's clock pin, clock gates
-are balanced by delay buffers ahead of their inputs, and each SRAM clock pin
-joins the register tree where it lands nearest the registers' mean arrival.
+each partition the tree is built from the partition's clock pin to the clock
+gates and the free registers. Each copy of a clock gate drives its registers
+directly, late branches move up the tree and early leaves get delay buffers, and
+each SRAM clock pin joins the register tree where it lands nearest the
+registers' mean arrival.
 
 The top balances the partitions against each other with delay buffers at their
 clock pins, using each partition's mean register latency from its clock view,
@@ -512,33 +530,46 @@ again.
 
    * - segment, SS
      - plan
-     - measured, flat on the routed levels (r11)
+     - flat on the routed levels, r11
+     - flat on the routed levels, r14
    * - ``clk`` pin to a partition clock pin
      - at most 250 ps
-     - 271 to 335 ps (top tree stage, partitions' views after their trees)
-   * - partition clock pin to its registers
+     - 271 to 335 ps
+     - 218.3 to 232.9 ps
+   * - partition clock pin to its registers, mean
      - 270 to 320 ps
-     - lane 220 to 362 ps (mean 287), head 215 to 294 ps (mean 241)
-   * - registers, mean per partition
-     - 520 to 570 ps
-     - 534 to 566 ps
+     - lane 287 ps, head 241 ps
+     - lane 241.0 ps, head 234.7 ps
    * - top registers, mean
      - the partitions' mean within 50 ps
      - 560 ps against 547 ps
+     - 472.1 ps against 447.0 ps
    * - insertion, ``clk``
      - at most 595 ps
      - 661.3 ps
+     - 516.8 ps
    * - insertion, ``clk_ctl``
      - at most 714 ps
      - 649.0 ps
-   * - skew
+     - 574.7 ps
+   * - skew, ``clk``
      - at most 100 ps
      - 218.1 ps
+     - 122.5 ps
+   * - skew, ``clk_ctl``
+     - at most 100 ps
+     - not read
+     - 121.8 ps
 
-The partitions' own trees spread their registers over about 185 ps, which sets
-both misses: balancing the means leaves the latest registers about 95 ps past
-the mean. The figures come from ``make flat-timing`` on the final netlists and
-SPEF of all levels.
+Latency here is the midpoint of the early and the late arrival, and skew is
+the latest late arrival less the earliest early one, so it holds the 5%
+derates on both sides (about 45 ps at these insertion delays). In r14 each
+partition's own registers spread over 95 to 100 ps in that reading, the
+earliest sink was an SRAM clock pin in lane 1 (394.2 ps early) and the latest
+a crossbar register in the top (516.8 ps late). The partitions' registers
+arrived earlier than the plan's window, so the window is not met in r14. The
+figures come from ``make flat-timing`` at SS on the final netlists and SPEF of
+all levels.
 
 Power and bumps
 ---------------
