@@ -307,18 +307,28 @@ can catch.
      - The clock at the gate of one residual byte register (lane 3, word slot
        1, byte 6) is inverted, so the byte is written half a cycle early.
      - minor
-     - None. A slot byte is read at least one edge after it is written, and a
-       slot is refilled at least five cycles after it retires, so the early
-       write changes no port in any cycle. The mutant run's proof does not
-       settle it, so it stays a survivor.
-     - top mutant run (survivor 1 of the draw); cannot be reached from the
-       ports
+     - None in the RTL. The argument at the ports still holds. A slot byte is
+       read at least one edge after it is written, and a slot is refilled at
+       least five cycles after it retires, so the early write changes no port
+       in any cycle. A white-box check in the testbench now catches the
+       mutant. The sign-off bench may not reach inside the design, so the
+       check is built only with ``WHITE_BOX`` defined, and the top's mutant
+       run still counts the mutant as a survivor.
+     - the testbench's residual slot check (every slot byte of every lane
+       changes only at a rising edge of ``clk``), which fails run
+       ``saturate`` on the mutant and passes every run on the RTL. The top
+       mutant run lists it as survivor 1 of the draw.
    * - M2
      - The reset value of ``wt_valid_q`` in lane 1 is stuck at 1.
      - minor
-     - None. The one-hot weight index is cleared in reset and the lane is
-       idle, so the extra valid cycles only rotate the depthwise result ring,
-       whose old contents are never read. The mutant run's proof does not
-       settle it, so it stays a survivor.
-     - top mutant run (survivor 28 of the draw); cannot be reached from the
-       ports
+     - None in the RTL. The argument at the ports still holds. The one-hot
+       weight index is cleared in reset and the lane is idle, so the extra
+       valid cycles only rotate the depthwise result ring, whose old contents
+       are never read. A white-box check in the testbench now catches the
+       mutant. It is built only with ``WHITE_BOX`` defined, as for M1, and
+       the top's mutant run still counts the mutant as a survivor.
+     - the testbench's weight valid check (``wt_valid_q`` of every lane is low
+       after each edge in the lane's reset and otherwise follows
+       ``wt_valid`` one cycle late), which fails run ``registers`` on the
+       mutant and passes every run on the RTL. The top mutant run lists it
+       as survivor 28 of the draw.

@@ -264,6 +264,54 @@ module nrx_tb;
       fail("AXI4-Lite ready, valid or irq not low while the register file is in reset");
   end
 
+`ifdef WHITE_BOX
+  // LANE REGISTERS
+  // These checks read registers inside the lanes. The sign-off bench must stay at the ports, so
+  // they are built only with WHITE_BOX defined.
+  localparam integer SLOT_BYTES = 64;     // 4 word slots of 16 bytes at PW_MACS = 12
+
+  wire [8*SLOT_BYTES-1:0] slot_bytes [0:3];
+  wire [3:0] lane_reset_n = {dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n};
+  wire [3:0] lane_weight_valid = {dut.u_lane3.wt_valid, dut.u_lane2.wt_valid, dut.u_lane1.wt_valid,
+                                  dut.u_lane0.wt_valid};
+  wire [3:0] lane_weight_valid_q = {dut.u_lane3.wt_valid_q, dut.u_lane2.wt_valid_q, dut.u_lane1.wt_valid_q,
+                                    dut.u_lane0.wt_valid_q};
+
+  assign slot_bytes[0] = dut.u_lane0.u_residual.words;
+  assign slot_bytes[1] = dut.u_lane1.u_residual.words;
+  assign slot_bytes[2] = dut.u_lane2.u_residual.words;
+  assign slot_bytes[3] = dut.u_lane3.u_residual.words;
+
+  // Residual slot bytes change only at a rising edge. The random start state of a run arrives as a
+  // change at time zero, before the first edge, so it is not judged.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_slot_check
+    reg [8*SLOT_BYTES-1:0] held = '0;
+
+    always @(slot_bytes[lane]) begin
+      if (clk === 1'b0 && cycle > 0)
+        for (int n = 0; n < SLOT_BYTES; n++)
+          if (slot_bytes[lane][8*n +: 8] !== held[8*n +: 8])
+            fail($sformatf("lane %0d: byte %0d of residual word slot %0d written while clk was low", lane, n % 16,
+                           n / 16));
+      held = slot_bytes[lane];
+    end
+  end
+
+  // wt_valid_q low after every edge in the lane's reset, else wt_valid a cycle late
+  reg [3:0] weight_valid_expected = 4'd0;
+  reg weight_valid_armed = 1'b0;
+
+  always @(posedge clk) begin
+    weight_valid_expected <= lane_reset_n & lane_weight_valid;
+    weight_valid_armed <= 1'b1;
+  end
+
+  always @(negedge clk)
+    if (weight_valid_armed && lane_weight_valid_q !== weight_valid_expected)
+      fail($sformatf("wt_valid_q of lanes 3 to 0 is %b, expected %b (lane reset_n %b)", lane_weight_valid_q,
+                     weight_valid_expected, lane_reset_n));
+`endif
+
   // CLK_CTL AND AXI4-LITE OUTPUT MONITOR
   reg [41:0] control_outputs;
   reg [41:0] control_outputs_last = 42'd0;
