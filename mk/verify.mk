@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 ALL_RTL = $(wildcard rtl/common/*.v rtl/head/*.v rtl/lane/*.v rtl/top/*.v)
 SIM_MODELS = $(wildcard tb/models/*.v)
 
-.PHONY: model-check cases-check bench latency verify
+.PHONY: model-check cases-check bench latency verify white-box white-box-fault
 
 model-check:
 	$(PYTHON) model/test_model.py
@@ -40,4 +40,35 @@ latency: $(BUILD)/latency/obj/latency_sim
 	grep -q '^BENCH PASS' $(BUILD)/latency/stalls.log
 	grep -q '^LATENCY PASS' $(BUILD)/latency/stalls.log
 
-verify: model-check cases-check bench latency
+# WHITE-BOX CHECKS
+# The bench's checks on registers inside the lanes, which sign-off's bench may not reach, built
+# with WHITE_BOX. The fault target applies the two mutants that survive the top's mutant run to a
+# copy of the RTL and must see each check fail in the run that exposes it.
+WHITE_BOX_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	+define+WHITE_BOX --top-module nrx_tb -j 2
+WHITE_BOX_RUNS = registers saturate
+WHITE_BOX_MUTANTS = m1:saturate m2:registers
+
+white-box:
+	@rm -rf $(BUILD)/white_box/rtl && mkdir -p $(BUILD)/white_box
+	$(VERILATOR) $(WHITE_BOX_FLAGS) -Mdir $(BUILD)/white_box/rtl -o bench $(ALL_RTL) $(SIM_MODELS) tb/nrx_tb.sv \
+	    > $(BUILD)/white_box/rtl.log 2>&1
+	@for run in $(WHITE_BOX_RUNS); do \
+	    $(BUILD)/white_box/rtl/bench +verilator+seed+1 +test=$$run +period_ns=0.8889 > $(BUILD)/white_box/rtl_$$run.log 2>&1; \
+	    grep -q '^BENCH PASS' $(BUILD)/white_box/rtl_$$run.log && ! grep -q '^BENCH FAIL' $(BUILD)/white_box/rtl_$$run.log \
+	        || { echo "white-box: $$run failed"; exit 1; }; \
+	    echo "white-box: $$run passes"; \
+	done
+
+white-box-fault:
+	@for entry in $(WHITE_BOX_MUTANTS); do \
+	    mutant=$${entry%%:*}; run=$${entry#*:}; work=$(BUILD)/white_box/$$mutant; \
+	    rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl && \
+	    patch -s -p1 -d $$work < tests/cases/white_box/$$mutant.patch || exit 1; \
+	    $(VERILATOR) $(WHITE_BOX_FLAGS) -Mdir $$work/obj -o bench $$(ls $$work/rtl/common/*.v $$work/rtl/head/*.v \
+	        $$work/rtl/lane/*.v $$work/rtl/top/*.v) $(SIM_MODELS) tb/nrx_tb.sv > $$work/build.log 2>&1 || exit 1; \
+	    $$work/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.8889 > $$work/$$run.log 2>&1; \
+	    grep -m1 '^BENCH FAIL' $$work/$$run.log || { echo "white-box-fault: $$mutant not caught in $$run"; exit 1; }; \
+	done; echo "white-box-fault: both mutants caught"
+
+verify: model-check cases-check bench latency white-box

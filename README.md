@@ -111,7 +111,10 @@ files.
 `.ci/run` installs the Debian packages that the checks need (the EDA tools
 come with the machine) and runs `make test`, with four jobs side by side:
 
-- the model checks, the vector check, the latency bench and the four-state run;
+- the model checks, the vector check, the latency bench, the four-state run
+  and the testbench's white-box checks on the lanes (`make white-box`, built
+  with `WHITE_BOX`; `make white-box-fault` applies the two mutants that
+  survive the top's mutant run and sees each check fail);
 - `signoff run --only lock,design,bench` at every level, with mutants and
   coverage at the top;
 - the lane's flow through detailed placement, with the stage checks and the
