@@ -5,7 +5,6 @@ set_parasitics
 read_constraints $root/constraints/${level}_func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 set block [ord::get_db_block]
-source $root/flow/hold.tcl
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own and clock them about 150 ps
@@ -574,16 +573,15 @@ if {[info exists ::env(NRX_STOP)] && $::env(NRX_STOP) eq "tree"} {
 }
 
 # REPAIR
-# Setup is repaired in the functional mode. Hold is repaired in the functional mode, and again
-# with the scan enable held high, which times the shift paths into the scan inputs as the
-# shift mode does. The scan enable is a constant in both of sign-off's modes, so its own pins
-# are not repaired: with the scan enable left free (r15), hold repair timed it into every
-# register's SE pin with a minimum input delay of zero (2,714 endpoints, 3,884 buffers in the
-# lane). The margins leave room for flat timing, which sees hold inside a partition a few ps
-# worse than the partition alone.
+# Setup and hold are repaired in the functional mode. A scan input's hold check does not depend
+# on the scan enable, so the shift paths between the registers are repaired here too; the scan
+# enable itself is a constant in both of sign-off's modes and is not timed. With it left free
+# (r15), hold repair timed it into every SE pin with a minimum input delay of zero. The margins
+# leave room for flat timing, which sees hold inside a partition a few ps worse than the
+# partition alone.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_hold_both_modes 8
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -38,6 +38,17 @@ file delete {*}[glob -nocomplain $build/reports/6_4_${pass}_*]
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_$mode.sdc
+# OpenSTA passes no edge through a clock gate whose test enable is held high, so in the shift
+# mode every register behind a gate would be left untimed here, where sign-off times it. The
+# gates' test enables are taken out of the case analysis: in the r16 top study the shift pass
+# read +13.4 ps at FF, and sign-off -36.8 ps (s_axil_rready into u_regs/rvalid_q), which a
+# session with the gates' test enables at 0 read as -40.4 ps.
+if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+    if {[llength $gates] > 0} {
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    }
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 set block [ord::get_db_block]
 
@@ -119,11 +130,9 @@ check_placement -verbose
 
 # TOUCHED NETS
 # Every net that gained or lost a pin, or reaches a cell that was added, resized or moved, is
-# counted. The router cannot route these alone beside the others' wires: with only their wires
-# removed it took every net from its guides again on top of the old wires (2.3 million
-# violations after the first iteration, then a connectivity error). So every signal net loses
-# its wires and is routed again from guides that incremental global routing changes only where
-# repair did.
+# counted, and only these lose their wires. Routing every signal net again from its guides
+# (r12 to r16) moved the slack of untouched paths: the r15 lane's setup pass read +5.3 ps with
+# the repaired nets estimated and -27.9 ps once every net was routed again.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -154,26 +163,50 @@ if {[dict size $touched] == 0} {
     file copy -force $build/$source $build/$result
     exit
 }
-if {[dict size $touched] > 0} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
 
 # ROUTE
-# Incremental global routing gives the touched nets new guides, the others keep theirs.
+# Incremental global routing gives the touched nets new guides, the others keep theirs, and the
+# router keeps the wires that are left. A cell placed beside an untouched pin can take its
+# access point (DRT-1231, on a scan enable net in the lane study), so that pin's net loses its
+# wires too and the route is run again.
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/6_4_${pass}_congestion.rpt
+proc route_touched {} {
+    global block build pass
+    set log $build/logs/6_4_eco_$pass.log
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
+        if {![catch {detailed_route -output_drc $build/reports/6_4_${pass}_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+            return
+        }
+        if {![file exists $log] ||
+            ![regexp {Pin (\S+) does not have access point} [exec tail -300 $log] -> pin]} {
+            fail "detailed routing failed: $message" 44
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            fail "detailed routing failed on $pin, which the database does not hold" 44
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        utl::warn FLW 45 "$pin has no access point: [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    fail "detailed routing failed after $attempt attempts" 44
+}
 if {[dict size $touched] > 0} {
-    detailed_route -output_drc $build/reports/6_4_${pass}_drc.rpt -droute_end_iter 20 -verbose 1
+    route_touched
     set round 0
     while {[check_antennas] && $round < 3} {
         repair_antennas -ratio_margin 10
-        detailed_route -output_drc $build/reports/6_4_${pass}_drc.rpt -droute_end_iter 20 -verbose 1
+        route_touched
         incr round
     }
 }

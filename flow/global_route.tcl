@@ -5,7 +5,6 @@ set_parasitics
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
-source $root/flow/hold.tcl
 
 # SCAN ENABLE
 # Under the functional mode's case analysis the scan enable is a constant, which repair leaves
@@ -53,19 +52,15 @@ write_db $build/6_2_grt_raw.odb
 
 # REPAIR ON GLOBAL ROUTES
 # Setup lost about 50 ps from global routes to the extracted wires in r11, part of it to clock
-# skew, so repair keeps 15 ps and slew a margin of 20%. Hold is repaired in both modes, as after
-# the tree. Legalizing the repaired cells and routing their nets again took back what repair
-# had won: in the r15 lane setup repair ended at +15.0 ps, and the stage's report read -24.6 ps
-# after hold repair, legalization (cells moved up to 19 um) and incremental routing. So repair
-# runs again on the new routes, up to three rounds, until setup holds a third of its margin.
+# skew, so repair keeps 15 ps and slew a margin of 20%. Hold is repaired as after the tree.
+# Legalizing the repaired cells and routing their nets again took back what repair had won: in
+# the r15 lane setup repair ended at +15.0 ps, and the stage's report read -24.6 ps after hold
+# repair, legalization (cells moved up to 19 um) and incremental routing. So repair runs again
+# on the new routes, up to three rounds, until setup holds a third of its margin.
 for {set round 0} {$round < 3} {incr round} {
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 15 -skip_gate_cloning
-    if {$round == 0} {
-        repair_hold_both_modes 10
-    } else {
-        repair_timing -hold -hold_margin 10
-    }
+    repair_timing -hold -hold_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_2_congestion_repair.rpt
