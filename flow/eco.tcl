@@ -177,6 +177,21 @@ dict for {name net} $touched {
 # wires too and the route is run again.
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/6_4_${pass}_congestion.rpt
+# Where the router cannot take the kept wires as they are, every signal net is routed again
+# from its guides. On the r16 top study it stopped on untouched nets whose kept wires it read
+# as broken ("checkConnectivity break, net s_axil_awaddr[4]").
+proc route_all {reason} {
+    global block build pass
+    utl::warn FLW 46 "routing the touched nets alone failed ($reason): every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $build/reports/6_4_${pass}_drc.rpt -droute_end_iter 20 -verbose 1
+}
 proc route_touched {} {
     global block build pass
     set log $build/logs/6_4_eco_$pass.log
@@ -186,7 +201,8 @@ proc route_touched {} {
         }
         if {![file exists $log] ||
             ![regexp {Pin (\S+) does not have access point} [exec tail -300 $log] -> pin]} {
-            fail "detailed routing failed: $message" 44
+            route_all $message
+            return
         }
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
