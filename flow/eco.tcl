@@ -17,13 +17,22 @@ set pass_corners {setup {} hold {SS FF} shift {SS FF}}
 if {$level eq "slough_nrx"} {
     set pass_corners {setup {} hold FF shift FF}
 }
+# A pass whose router stops on the kept wires of untouched nets (the r16 top study:
+# "checkConnectivity break", which ends the session) runs again with every signal net routed
+# from its guides, as the ECO did before r16.
 if {![info exists ::env(NRX_ECO_PASS)]} {
     foreach pass {setup hold shift} {
         set log $build/logs/6_4_eco_$pass.log
-        if {[catch {exec env NRX_ECO_PASS=$pass NRX_CORNERS=[dict get $pass_corners $pass] \
-                openroad -exit -no_init -threads [ord::thread_count] [info script] > $log 2>@1} message]} {
-            puts [exec tail -20 $log]
-            fail "ECO pass $pass failed" 41
+        set corners [dict get $pass_corners $pass]
+        if {[catch {exec env NRX_ECO_PASS=$pass NRX_CORNERS=$corners \
+                openroad -exit -no_init -threads [ord::thread_count] [info script] > $log 2>@1}]} {
+            file rename -force $log $build/logs/6_4_eco_${pass}_touched.log
+            utl::warn FLW 47 "ECO pass $pass failed with the touched nets routed alone: it runs again with every net routed"
+            if {[catch {exec env NRX_ECO_PASS=$pass NRX_CORNERS=$corners NRX_ECO_ROUTE_ALL=1 \
+                    openroad -exit -no_init -threads [ord::thread_count] [info script] > $log 2>@1}]} {
+                puts [exec tail -20 $log]
+                fail "ECO pass $pass failed" 41
+            }
         }
         puts [exec grep -E {FLW-004|ERROR} $log]
     }
@@ -178,8 +187,7 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/6_4_${pass}_congestion.rpt
 # Where the router cannot take the kept wires as they are, every signal net is routed again
-# from its guides. On the r16 top study it stopped on untouched nets whose kept wires it read
-# as broken ("checkConnectivity break, net s_axil_awaddr[4]").
+# from its guides.
 proc route_all {reason} {
     global block build pass
     utl::warn FLW 46 "routing the touched nets alone failed ($reason): every signal net is routed again"
@@ -218,7 +226,11 @@ proc route_touched {} {
     fail "detailed routing failed after $attempt attempts" 44
 }
 if {[dict size $touched] > 0} {
-    route_touched
+    if {[info exists ::env(NRX_ECO_ROUTE_ALL)]} {
+        route_all "the pass runs again"
+    } else {
+        route_touched
+    }
     set round 0
     while {[check_antennas] && $round < 3} {
         repair_antennas -ratio_margin 10
