@@ -82,7 +82,8 @@ $(call stage,$(1),6_1_cts.odb,5_3_detail.odb,$(firstword $(wildcard flow/$(1)/ct
 $(call stage,$(1),6_2_grt.odb,6_1_cts.odb,flow/global_route.tcl,NRX_CORNERS="SS FF",6_2_grt,constraints/$(1)_func.sdc)
 $(call stage,$(1),6_3_route.odb,6_2_grt.odb,flow/detail_route.tcl,,6_3_route,constraints/$(1)_func.sdc)
 $(call stage,$(1),6_4_eco.odb,6_3_route.odb,flow/eco.tcl,NRX_CORNERS="SS FF",6_4_eco,constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
-$(call stage,$(1),6_final.odb,6_4_eco.odb,flow/finish.tcl,,6_final)
+$(call stage,$(1),6_5_fix.odb,6_4_eco.odb,flow/route_fix.tcl,,6_5_fix)
+$(call stage,$(1),6_final.odb,6_5_fix.odb,flow/finish.tcl,,6_final)
 
 $(call stamp,$(BUILD)/$(1)/stamps/6_final_slow.txt,$(BUILD)/$(1)/reports/6_final_slow.txt,flow/final_report.tcl constraints/$(1)_func.sdc $(STAGE_SCRIPTS),NRX_CORNER=FF NRX_CORNER=SS,$(BUILD)/$(1)/stamps/6_final.odb)
 $(BUILD)/$(1)/reports/6_final_slow.txt: $(BUILD)/$(1)/stamps/6_final_slow.txt | $(BUILD)/$(1)/6_final.odb
@@ -92,7 +93,7 @@ $(call stamp,$(BUILD)/$(1)/stamps/6_final.gds,$(BUILD)/$(1)/6_final.gds,flow/gds
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/6_final.gds | $(BUILD)/$(1)/6_final.odb $(2) $(3)
 	flow/gds.sh $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || (tail -5 $(BUILD)/$(1)/logs/6_gds.log; exit 1)
 
-.PHONY: $(1)-floorplan $(1)-scan $(1)-power $(1)-global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-report
+.PHONY: $(1)-floorplan $(1)-scan $(1)-power $(1)-global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-fix $(1)-final $(1)-gds $(1)-report
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/3_scan.odb
 $(1)-power: $(BUILD)/$(1)/4_power.odb
@@ -102,6 +103,7 @@ $(1)-cts: $(BUILD)/$(1)/6_1_cts.odb
 $(1)-grt: $(BUILD)/$(1)/6_2_grt.odb
 $(1)-route: $(BUILD)/$(1)/6_3_route.odb
 $(1)-eco: $(BUILD)/$(1)/6_4_eco.odb
+$(1)-fix: $(BUILD)/$(1)/6_5_fix.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb
 $(1)-gds: $(BUILD)/$(1)/6_final.gds
 $(1)-report: $(BUILD)/$(1)/reports/6_final_slow.txt

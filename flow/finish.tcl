@@ -1,5 +1,5 @@
 source $::env(NRX_ROOT)/flow/setup.tcl
-read_db $build/6_4_eco.odb
+read_db $build/6_5_fix.odb
 file delete {*}[glob -nocomplain $build/reports/6_final*]
 
 # FILL
