@@ -341,6 +341,61 @@ router's violation count.
      - 0 (route)
      - 9,906 (tree)
      - 72,106 (tree)
+   * - r16a
+     - nrx_lane
+     - as r15, gates fed from a port as ICGx5 in SLVT, hold repair without the scan enable
+     - stopped at global route
+     - +4.5 (tree)
+     - 0
+     - 2,717 endpoints, 3,836 buffers (tree)
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - r16b
+     - nrx_lane, nrx_head
+     - every gate copy drives its registers, builder's buffers removed with odb after the tree
+     - crashed in repair after the tree (ORD-2018, signal 11)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not reached
+   * - r16c
+     - nrx_lane
+     - tree on the clock net alone, every gate copy an ICGx5 in SLVT driving its registers, repair rounds at global route (flow of 6136d45)
+     - GDS
+     - +11.6 (tree), +11.8 (global route), +0.9 (routed), +4.7 (final, SS alone)
+     - 0
+     - +8.1 FF (final)
+     - 0
+     - 0 (route)
+     - see record
+     - see record
+   * - r16c
+     - nrx_head
+     - as r16c lane
+     - see record
+     - +10.1 (tree), +14.3 (global route), +16.7 (routed)
+     - 0
+     - see record
+     - 0
+     - 0 (route)
+     - see record
+     - see record
+   * - r16t
+     - slough_nrx
+     - the top's tree of cda0ef8 (clk_ctl registers onto leaf nets) on the r14 views, a study
+     - final database
+     - +0.7 (tree), +1.2 (global route), +52.0 (routed), +58.9 (final, SS alone)
+     - 0
+     - +9.2 FF (final); shift-mode hold -36.8 ps FF in ``signoff``
+     - 0
+     - 0 (route)
+     - not read
+     - not read
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
@@ -348,7 +403,7 @@ r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
 routing), r10 (first full sign-off runs of the partitions), r11 (the head as a west
 column and the first routed top, with sign-off at every level), r12 (clock gate copies, the
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
-and r15). r06 is the same flow on the RTL with the
+and r15), r16 (gates drive their registers, repair rounds and the ECO's routing). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

@@ -1,0 +1,155 @@
+r16: every clock gate drives its registers, hold repair without the scan enable, and repair rounds on global routes
+=================================================================================================================
+
+r16 rebuilds both partitions from their r14 and r15 placements (the RTL, the
+synthesis and every stage up to detailed placement are unchanged, so their
+databases and stamps were kept) with the tree, global-route and ECO stages of
+commit 6136d45, on 8 threads each. r16a and r16b were tries of the same day on
+the lane and the head, and r16c is the run that the figures below come from.
+
+Where r15 lost its setup
+------------------------
+
+The r15 lane's worst path at the flow's final report (SS) ran from the weight
+registers into the depthwise partial sums::
+
+    320.5  clock network delay (propagated)    wt_data_q[132], launch
+    251.7  clock network delay (propagated)    g_engine[0].partial_q[12], capture
+    -18.2  slack (VIOLATED)
+
+The weight registers hung directly on copies of the weight gate, an ICGx3 in
+LVT, whose 85 ps of delay and 40 ps of clock slew put them 13 ps after the
+registers' mean, routed. The other gates had a root buffer and two BUFx24 below
+each copy, built by the tree builder (1,715 BUFx24 in the lane, about 800 um2
+or 4.6 points of utilization), which made the gates' clock inputs switch up to
+125 ps ahead of their registers and left the port paths into the gate enables
+short of time.
+
+The global-route stage had repaired setup to +15.0 ps, and its own report then
+read -24.6 ps: hold repair, legalization (cells moved up to 19 um) and the
+incremental route of the repaired nets took it back.
+
+Changes
+-------
+
+- Every gate copy (at most 24 registers within 30 um) is an ICGx5 in SLVT and
+  drives its registers directly. The tree is built on the clock net alone, so
+  the tree builder takes each gate's clock input as a sink. A first try (r16b)
+  removed the builder's buffers below the gates with odb after the tree, and
+  repair then crashed in both partitions (``ORD-2018``, signal 11) on a pin
+  that the timer still held.
+- The late-branch moves run once and the early-leaf pads twice. A second round
+  of moves after the pads made the latest registers later (head, 277.9 to
+  294.1 ps), since a moved input loads the net that it joins.
+- Hold is repaired in the functional mode and again with the scan enable held
+  high. The scan enable is no longer left free, which had timed it into every
+  SE pin, a check that sign-off never makes. The hold endpoints were still
+  mostly scan inputs, whose hold check does not depend on the scan enable.
+- The global-route stage repairs again on the new routes, up to three rounds,
+  until setup holds 5 ps.
+
+Results after the tree
+----------------------
+
+From ``6_1_cts.log`` (estimated wires, SS)::
+
+    nrx_lane
+    [INFO FLW-0030] 723 clock gates drive their registers directly, 0 gated nets get a tree
+    [INFO FLW-0022] 753 leaf nets, 7140 registers from 246.9 to 283.4 ps, mean 266.6 ps
+    [INFO FLW-0027] 7140 registers from 255.9 to 284.6 ps, mean 267.7 ps, after 119 delay buffers
+    nrx_head
+    [INFO FLW-0030] 463 clock gates drive their registers directly, 0 gated nets get a tree
+    [INFO FLW-0022] 652 leaf nets, 7870 registers from 237.7 to 285.3 ps, mean 263.8 ps
+    [INFO FLW-0027] 7870 registers from 252.5 to 280.1 ps, mean 266.8 ps, after 296 delay buffers
+
+.. list-table:: After the tree and at global route, SS (flow reports)
+   :header-rows: 1
+
+   * - figure
+     - r14a / r15 lane
+     - r16c lane
+     - r14b head
+     - r16c head
+   * - registers after the pin (ps)
+     - 306.3 to 331.7 (r14a)
+     - 255.9 to 284.6
+     - 278.1 to 310.0
+     - 252.5 to 280.1
+   * - hold endpoints, buffers after the tree
+     - 2,714 and 3,884 (r15)
+     - 1,424 and 2,758
+     - 5,486 buffers
+     - 2,643 and 4,870
+   * - utilization after the tree
+     - 57.2% (r15)
+     - 52.1%
+     - not kept
+     - 53.4%
+   * - setup after the tree
+     - +5.2 ps (r15)
+     - +11.6 ps
+     - +10.2 ps
+     - +10.1 ps
+   * - setup at global route
+     - -24.6 ps (r15)
+     - +11.8 ps (first round)
+     - +14.5 ps
+     - +14.3 ps (first round)
+   * - utilization at global route
+     - 58.4% (r15)
+     - 53.1%
+     - 56.8% (final)
+     - 54.2%
+
+r16a, on the lane alone, changed only the gates fed from a port (ICGx5 in SLVT)
+and hold repair. It reached 304.3 to 331.8 ps after the tree, with 2,717 hold
+endpoints and 3,836 hold buffers, and 57.2% utilization, the same as r15 within
+a few buffers. So the scan enable had not been the cause of the hold buffers:
+the scan inputs' hold check does not depend on it. r16a was stopped at global
+route in favour of r16c.
+
+The second hold repair of r16a and r16c, with the scan enable held high, found
+nothing to repair after the tree and at global route (``RSZ-0033 No hold
+violations found`` in all four runs). OpenSTA passes no edge through a clock
+gate whose test enable is held high, so that pass timed no register behind a
+gate. The flow now repairs hold in the functional mode only; the runs' databases
+are the same as they would be without that pass.
+
+Routing and the ECO stage
+-------------------------
+
+Both partitions routed with no violation. The ECO stage of 6136d45 still routed
+every signal net again from its guides in each pass that changed anything::
+
+    nrx_lane
+    [INFO FLW-0041] setup pass (func mode), routed: setup 0.9 ps (TNS 0.0), hold 22.5 ps (TNS 0.0)
+    [INFO FLW-0042] setup pass (func mode): 3362 cells not locked around the placer, 2 nets touched
+    [INFO FLW-0041] setup pass (func mode), routed again: setup 5.5 ps (TNS 0.0), hold 22.5 ps (TNS 0.0)
+    [INFO FLW-0041] hold pass (func mode), routed: setup 5.5 ps (TNS 0.0), hold -2.3 ps (TNS -2.3)
+    [INFO FLW-0042] hold pass (func mode): 3565 cells not locked around the placer, 408 nets touched
+    [INFO FLW-0041] hold pass (func mode), routed again: setup -2.3 ps (TNS -3.3), hold 8.1 ps (TNS 0.0)
+    [INFO FLW-0042] shift pass (shift mode): 3361 cells not locked around the placer, 0 nets touched
+
+These passes read the slow and fast corners together. The final report with
+the slow corner alone, as sign-off reads it, gives +4.7 ps of setup on the
+weight gate's enable (``runs/excerpts/r16c_lane_timing_SS.txt``), and +8.1 ps
+of hold at FF. The weight registers now launch 242 ps after the pin, where r15
+launched them at 320 ps.
+
+The head's ECO was killed by the kernel for memory in its hold pass (15.7 GB,
+with four other runs on the machine). It was run again as r17 on r16c's routed
+head with the ECO of 1238e5c.
+
+The ECO of 7992b70 and later routes only the touched nets. On a copy of the
+routed lane with 40 buffers added, and no extraction in the session, it routed
+clean in 29 minutes on 3 threads: the first attempt stopped on a pin that a new
+cell had taken (``DRT-1231``, an SE pin on a scan enable net), and with that
+net's wires removed the first iteration left 75 violations and the fourth none.
+In the real passes (r17 head, the top study) the router stopped on kept wires
+that it read as broken, and each pass fell back to routing every net::
+
+    [WARNING FLW-0047] ECO pass setup failed with the touched nets routed alone: it runs again with every net routed
+
+The ECO extracts the routed block in the same session before repair, and the
+earlier record of the stage found the router's patches gone after extraction.
+That is the likely difference, and it has not been tried yet.

@@ -10,26 +10,21 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 
 ![The assembled design (r14): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
-The design is **not signed off**. r14 rebuilt both partitions from a clean
-checkout with the registers balanced on their own clock arrival after the tree
-(lane 306 to 332 ps and head 278 to 310 ps after their pins, against 220 to
-362 ps in r11) and an ECO stage that repairs setup with the slow corner alone.
-The r14 head passes `signoff` in every check but one: hold at FF misses by
-1.25 ps on one port path (`SIGNOFF FAIL` on that run only because four pending
-rows no longer failed; they are removed). The r14 lane reached GDS at -31.3 ps
-of setup (the flow's own report at SS) on the weight gate's enable; r15 lets
-that gate drive its registers directly and reached GDS at -18.2 ps (weight
-data into the depthwise partial sums; hold +5.4 ps at FF), but was not signed
-off in this pass, so no lane has been signed off since r11. The top
-was rebuilt on the r14 partitions' views: it routes with no router violation
-and meets setup (+57.1 ps) and hold (+22.3 ps at SS, +10.4 ps at FF) in the
-flow's own report. A partial `signoff` run on it (routing, slack, clocks,
-electrical) passes routing, electrical and setup, and misses shift-mode hold by
-up to 35.7 ps on 7 register-file endpoints on `clk_ctl` and clock slew on one
-register (88.7 ps at TT); its full sign-off was not run. Flat timing on r14
-(SS, the one corner finished in this pass) meets functional setup (+7.0 ps) and
-hold (+0.6 ps) and the 595 ps insertion (516.8 ps), and misses skew (122.5 ps
-against 100) and shift-mode hold (-59.7 ps on 7 endpoints inside the top). Every miss is listed in `signoff/pending`. The
+The design is **not signed off**. r16 changed how the partitions' clocks are
+built: every copy of a clock gate (at most 24 registers within 30 um) is an
+ICGx5 in SLVT that drives its registers directly, and the tree is built on the
+clock net alone. That took about 48 ps off each partition's insertion delay,
+kept the registers within 29 ps of each other after the tree, halved the lane's
+hold buffers and brought the lane to 53.1% utilization. The global-route stage
+now repairs again on the new routes until setup holds. The r16c lane passes
+every `signoff` check but the router's own marker file, which holds one M5
+spacing that the ECO's full reroute left (setup +4.7 ps at SS, hold +8.1 ps at
+FF); a route repair stage after the ECO now reroutes such nets, and the lane
+with it was not signed off when this was written. The head and the top have
+not been rebuilt on the r16 partitions. A study of the top on the r14 views
+passes `signoff`'s clock check (the clock slew miss is gone) and still misses
+shift-mode hold on the register file by up to 36.8 ps, which the ECO's shift
+pass did not see until 7992b70. Every miss is listed in `signoff/pending`. The
 RTL is frozen (see the implementation plan).
 
 ## Targets and results
@@ -44,8 +39,10 @@ on views written before routing.
 |---|---|---|---|
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
 | clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -18.2 ps (flow report at SS, r15; -31.3 ps in r14a) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
+| clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS) | r16c (flow of 6136d45) |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
 | hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +5.4 ps (FF, flow report) | r14b, r15 |
+| hold | no negative slack | lane +8.1 ps (`signoff`, FF) | r16c |
 | flat timing, functional | setup and hold met | setup +7.0 ps, hold +0.6 ps at SS (TT and FF not read in this pass); shift-mode hold -59.7 ps at SS | r14, `make flat-timing` |
 | routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
 | clock pin slew at TT | at most 60 ps | head passes (70.4 ps in r12, 176.8 ps in r11) | r14b |
@@ -53,18 +50,20 @@ on views written before routing.
 | global routing overflow | none | lane 0, head 0, top 0 | r14 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
-| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r11, `make latency-netlist` |
-| halo write | at most 5 cycles | 3 cycles on the final netlists | r11, `make latency-netlist` |
-| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r11, `make latency-netlist` |
+| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r14 (r11 the same), `make latency-netlist` |
+| halo write | at most 5 cycles | 3 cycles on the final netlists | r14 (r11 the same), `make latency-netlist` |
+| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r14 (r11 the same), `make latency-netlist` |
 | cells, lane | about 23,000 (`PW_MACS` = 12) | 59,891 synthesized, 53,621 logic cells after routing (buffers and ties aside) | r11 |
 | cells, head | about 18,000 | 80,514 synthesized, 72,078 logic cells after routing | r11 |
 | utilization, lane / head | 52% / 54% | 58.6% (global route) / 56.8% (final): hold buffers at the scan inputs | r14a, r14b |
+| utilization, lane / head | 52% / 54% | lane 53.1% (final, passes); head 54.2% (global route) | r16c, `make final-check` on the lane |
 | SLVT share | at most 25% | lane 2.7%, head 1.5%, top 0.7% after routing | r11 |
 | outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r11 |
 | channels | at most 12 um | 10.368 um, all four | r11 |
 | insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 516.8 ps; `clk_ctl` 574.7 ps (SS) | r14 (flow of 292d367), `make flat-timing` |
 | skew | 100 ps | flat 122.5 ps (`clk_ctl` 121.8 ps), SS; 218.1 ps in r11 | r14, `make flat-timing` |
 | register arrival inside a partition | within the plan's 270 to 320 ps | lane 306.3 to 331.7 ps, head 278.1 to 310.0 ps after the pin (after the tree, estimated wires) | r14a, r14b |
+| register arrival inside a partition | within the plan's 270 to 320 ps | lane 255.9 to 284.6 ps, head 252.5 to 280.1 ps after the pin (after the tree, estimated wires): a narrower spread, but earlier than the plan's window | r16c |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
 | static IR drop | 2.0% top, 1.0% partitions | top 2.60%, lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
 | power at the workload | | whole design 232.2 mW; lane 45.91 mW, head 42.44 mW (est.) | r11 |
