@@ -59,4 +59,25 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
 if {$attempt == 6} {
     fail "detailed routing failed after $attempt attempts" 48
 }
-write_db $build/6_5_fix.odb
+
+# WORSE
+# A repair that leaves more markers than it found passes its input on. On the r16c lane the one
+# marker sat at the pin of wt_data[132] beside a VSS shape at the south edge, and rerouting the
+# net there left seven, all at that pin.
+proc markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+set before [markers [lindex $reports end]]
+set after [markers $build/reports/6_5_fix_drc.rpt]
+utl::info FLW 49 "router markers: $before after the ECO, $after after the repair"
+if {$after > $before} {
+    file copy -force $build/6_4_eco.odb $build/6_5_fix.odb
+} else {
+    write_db $build/6_5_fix.odb
+}
