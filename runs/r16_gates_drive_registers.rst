@@ -153,3 +153,35 @@ that it read as broken, and each pass fell back to routing every net::
 The ECO extracts the routed block in the same session before repair, and the
 earlier record of the stage found the router's patches gone after extraction.
 That is the likely difference, and it has not been tried yet.
+
+Sign-off of the lane
+--------------------
+
+``signoff run signoff/nrx_lane.toml`` on r16c (from a worktree of 1238e5c, so the
+lock check had no lock to read)::
+
+    PASS  lvs          7 of 7 items passed
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row nrx_lane:slack: remove the row
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: VSS and wt_data[132] at 102.822 0.219 um
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    figures: ... setup_slack_ns=0.004677 hold_slack_ns=0.008069 ...
+    SIGNOFF FAIL nrx_lane (not signed off): 23 passed; failed: routing, slack, clocks, electrical, record
+
+Slack, clocks and electrical failed only because their pending rows no longer
+failed; the rows are removed. The one routing marker is the router's own, at the
+pin of ``wt_data[132]`` on the south edge beside a VSS shape; the KLayout deck
+passes there. The route stage had left no marker, and the ECO's two full
+reroutes left this one after 20 iterations each.
+
+A route repair stage after the ECO (``flow/route_fix.tcl``) removes the wires of
+the nets in the last marker report and routes them again in a session without
+extraction. On r16c's ECO database it first stopped on an untouched SE pin
+(``DRT-1231``, ``u_residual/g_slot[1].g_byte[8].value[7]``), routed that net as
+well, and ended after 20 iterations with seven markers, all between VSS and the
+same pin (end-of-line keep-outs on M4 and the M5 spacing). The stage now keeps
+the ECO's database when it would leave more markers than it found. The cause is
+the pin's place beside the supply shape, which a floorplan change can remove;
+that has not been tried.

@@ -18,9 +18,9 @@ kept the registers within 29 ps of each other after the tree, halved the lane's
 hold buffers and brought the lane to 53.1% utilization. The global-route stage
 now repairs again on the new routes until setup holds. The r16c lane passes
 every `signoff` check but the router's own marker file, which holds one M5
-spacing that the ECO's full reroute left (setup +4.7 ps at SS, hold +8.1 ps at
-FF); a route repair stage after the ECO now reroutes such nets, and the lane
-with it was not signed off when this was written. The head and the top have
+spacing at the pin of `wt_data[132]` beside a supply shape on the south edge
+(setup +4.7 ps at SS, hold +8.1 ps at FF). The KLayout deck passes there, and
+rerouting that net made it worse, so the pin's place is the cause. The head and the top have
 not been rebuilt on the r16 partitions. A study of the top on the r14 views
 passes `signoff`'s clock check (the clock slew miss is gone) and still misses
 shift-mode hold on the register file by up to 36.8 ps, which the ECO's shift
