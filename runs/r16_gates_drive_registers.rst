@@ -185,3 +185,34 @@ same pin (end-of-line keep-outs on M4 and the M5 spacing). The stage now keeps
 the ECO's database when it would leave more markers than it found. The cause is
 the pin's place beside the supply shape, which a floorplan change can remove;
 that has not been tried.
+
+The top on the r14 views (r16t)
+-------------------------------
+
+A study of the top's flow on the r14 partitions' views: its tree stage of
+cda0ef8 and the global-route rounds, then the ECO stage of 1238e5c on its
+routed database. The walk that moves registers off branch nets now walks the
+divided clock's tree as well, and moved one register there (the register file
+flop that had 88.7 ps of clock slew at TT in r14)::
+
+    [INFO FLW-0028] 3 registers moved from branch nets to leaf nets
+    [INFO FLW-0028] 1 registers moved from branch nets to leaf nets
+
+The warning that five registers hung on the partition trunk counted the
+partitions' own clock pins, which the trunk drives by design, and is gone.
+``signoff run --only slack,clocks`` on the study's first final database passed
+the clocks check, and missed shift-mode hold on the same register-file
+endpoints as r14::
+
+    fail hold/shift/SS: -0.030089 ns (at least 0), s_axil_arvalid to u_regs/read_ready_q$_SDFF_PN0_/D; 4 of 4550 endpoints miss
+    fail hold/shift/FF: -0.036755 ns (at least 0), s_axil_rready to u_regs/rvalid_q$_SDFFE_PN0P_/D; 8 of 4550 endpoints miss
+
+Its ECO had read +13.4 ps in the shift pass. A session on the same database
+with the shift constraints found the path unconstrained: OpenSTA passes no edge
+through a clock gate whose test enable is held high, so every register behind
+the divider's gate was untimed. With the gates' test enables set to 0 after the
+constraints, the same session read -40.4 ps on that path. The ECO's shift pass
+does this from 7992b70, and on the study it read::
+
+    [INFO FLW-0041] shift pass (shift mode), routed: setup 3448.2 ps (TNS 0.0), hold -36.4 ps (TNS -151.8)
+    [INFO FLW-0041] shift pass (shift mode), repaired (estimated wires on changed nets): setup 3442.0 ps (TNS 0.0), hold 10.3 ps (TNS 0.0)
