@@ -15,18 +15,18 @@ nrx_head,timed_endpoints,32868
 nrx_head,wire_length_um,461596
 nrx_lane,bench_tile_cycles,85656
 nrx_lane,bench_workload_cycles,480276
-nrx_lane,cell_area_um2,9438.51
+nrx_lane,cell_area_um2,9101.24
 nrx_lane,core_area_um2,24023.2
 nrx_lane,die_area_um2,24111.8
 nrx_lane,excepted_endpoints,0
 nrx_lane,exceptions,2
-nrx_lane,hold_slack_ns,0.002941
+nrx_lane,hold_slack_ns,0.008069
 nrx_lane,period_ns,0.8889
-nrx_lane,power_mw,45.9094
-nrx_lane,setup_slack_ns,-0.037941
-nrx_lane,synth_cells,59891
-nrx_lane,timed_endpoints,30238
-nrx_lane,wire_length_um,359984
+nrx_lane,power_mw,46.6688
+nrx_lane,setup_slack_ns,0.004677
+nrx_lane,synth_cells,59892
+nrx_lane,timed_endpoints,31448
+nrx_lane,wire_length_um,358722
 slough_nrx,bench_tile_cycles,85656
 slough_nrx,bench_workload_cycles,480276
 slough_nrx,cell_area_um2,1286.58

@@ -16,16 +16,19 @@ ICGx5 in SLVT that drives its registers directly, and the tree is built on the
 clock net alone. That took about 48 ps off each partition's insertion delay,
 kept the registers within 29 ps of each other after the tree, halved the lane's
 hold buffers and brought the lane to 53.1% utilization. The global-route stage
-now repairs again on the new routes until setup holds. The r16c lane passes
-every `signoff` check but the router's own marker file, which holds one M5
-spacing at the pin of `wt_data[132]` beside a supply shape on the south edge
-(setup +4.7 ps at SS, hold +8.1 ps at FF). The KLayout deck passes there, and
-rerouting that net made it worse, so the pin's place is the cause. The head and the top have
-not been rebuilt on the r16 partitions. A study of the top on the r14 views
-passes `signoff`'s clock check (the clock slew miss is gone) and still misses
-shift-mode hold on the register file by up to 36.8 ps, which the ECO's shift
-pass did not see until 7992b70. Every miss is listed in `signoff/pending`. The
-RTL is frozen (see the implementation plan).
+now repairs again on the new routes until setup holds. The r16c lane's
+`signoff` run is OPEN: every check passes (setup +4.7 ps at SS, hold +8.1 ps at
+FF) but routing, whose one marker, an M5 spacing at the pin of `wt_data[132]`
+beside a supply shape on the south edge, is on the pending list. The KLayout
+deck passes there, and rerouting that net made it worse, so the pin's place is
+the cause. The r16c head reached its ECO stage (setup +16.7 ps routed) and was
+not finished or signed off in this pass. A study of the top on the r14
+partitions' views, with this pass's tree and ECO changes, passes `signoff`'s
+slack (shift-mode hold included, which r14 missed by 36.8 ps), clocks, routing,
+electrical, static IR drop and LVS checks; its DRC had not finished. No top has
+been built on the r16 partitions, so flat timing has not been read on them.
+Every miss is listed in `signoff/pending`. The RTL is frozen (see the
+implementation plan).
 
 ## Targets and results
 
@@ -39,14 +42,16 @@ on views written before routing.
 |---|---|---|---|
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
 | clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -18.2 ps (flow report at SS, r15; -31.3 ps in r14a) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
-| clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS) | r16c (flow of 6136d45) |
+| clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS); top +56.3 ps (flow report, study on the r14 views; `signoff` slack passes) | r16c (flow of 6136d45), r16t |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
 | hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +5.4 ps (FF, flow report) | r14b, r15 |
-| hold | no negative slack | lane +8.1 ps (`signoff`, FF) | r16c |
+| hold | no negative slack | lane +8.1 ps (`signoff`, FF); top passes in both modes at SS, TT and FF (`signoff`, study on the r14 views) | r16c, r16t |
 | flat timing, functional | setup and hold met | setup +7.0 ps, hold +0.6 ps at SS (TT and FF not read in this pass); shift-mode hold -59.7 ps at SS | r14, `make flat-timing` |
 | routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
 | clock pin slew at TT | at most 60 ps | head passes (70.4 ps in r12, 176.8 ps in r11) | r14b |
+| clock pin slew at TT | at most 60 ps | lane passes; top study passes (88.7 ps in r14) | r16c, r16t |
 | routing | no router violation | lane 0, head 0, top 0 (13 in r11) | r14 |
+| routing, DRC, LVS | no violation | lane: one router marker (M5 spacing at the pin of `wt_data[132]`), DRC and LVS pass; top study: routing and LVS pass | r16c, r16t |
 | global routing overflow | none | lane 0, head 0, top 0 | r14 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
@@ -66,6 +71,7 @@ on views written before routing.
 | register arrival inside a partition | within the plan's 270 to 320 ps | lane 255.9 to 284.6 ps, head 252.5 to 280.1 ps after the pin (after the tree, estimated wires): a narrower spread, but earlier than the plan's window | r16c |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
 | static IR drop | 2.0% top, 1.0% partitions | top 2.60%, lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
+| static IR drop | 2.0% top, 1.0% partitions | top 0.44% VDD, 0.43% VSS (study on the r14 views); lane passes `signoff` (est., typical-only SRAM power) | r16t, r16c |
 | power at the workload | | whole design 232.2 mW; lane 45.91 mW, head 42.44 mW (est.) | r11 |
 
 The cell counts are far over the plan. Most of the excess is in units that
