@@ -216,3 +216,50 @@ does this from 7992b70, and on the study it read::
 
     [INFO FLW-0041] shift pass (shift mode), routed: setup 3448.2 ps (TNS 0.0), hold -36.4 ps (TNS -151.8)
     [INFO FLW-0041] shift pass (shift mode), repaired (estimated wires on changed nets): setup 3442.0 ps (TNS 0.0), hold 10.3 ps (TNS 0.0)
+
+With the rows removed, ``signoff run signoff/nrx_lane.toml --record`` from the
+main checkout gave (``runs/excerpts/r16c_lane_signoff.txt``)::
+
+    OPEN  routing      5 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN nrx_lane (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top study's final database (ECO of 1238e5c, every pass falling back to a
+full route) read +56.3 ps of setup at SS and +10.1 ps of hold at FF in the
+flow's report. ``signoff run --only slack,clocks,routing,electrical,drc,lvs,ir``
+passed slack, clocks, routing, electrical, IR (0.44% on VDD, 0.43% on VSS) and
+LVS (``runs/excerpts/r16t_top_signoff_partial.txt``), where the last three had
+not been run on any top since r11 (IR 2.60%, two shorts at the north pins).
+Their pending rows are removed. The study's DRC had not finished when this was
+written.
+
+.. list-table:: r16 against r14 and r15 (SS unless named)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - r16
+   * - lane setup, final
+     - -18.2 ps (r15), -31.3 ps (r14a)
+     - +4.7 ps (``signoff``)
+   * - lane hold at FF, final
+     - +5.4 ps (r15)
+     - +8.1 ps (``signoff``)
+   * - lane utilization, final
+     - 58.4% (r15)
+     - 53.1% (``make final-check``)
+   * - lane ``signoff``
+     - not run since r11
+     - OPEN, one router marker
+   * - top shift-mode hold at FF
+     - -35.7 ps (r14)
+     - passes (study on the r14 views)
+   * - top clock pin slew at TT
+     - 88.7 ps (r14)
+     - passes (study)
+   * - top static IR drop
+     - 2.60% (r11)
+     - 0.44% (study)
+
+Not done in r16: the head's final database and sign-off, a top on the r16
+partitions, flat timing, and the lane's pin beside the supply shape.

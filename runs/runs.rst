@@ -367,13 +367,13 @@ router's violation count.
      - nrx_lane
      - tree on the clock net alone, every gate copy an ICGx5 in SLVT driving its registers, repair rounds at global route (flow of 6136d45)
      - GDS
-     - +11.6 (tree), +11.8 (global route), +0.9 (routed), +4.7 (final, SS alone)
+     - +11.6 (tree), +11.8 (global route), +0.9 (routed), +4.7 (``signoff``)
      - 0
-     - +8.1 FF (final)
+     - +8.1 FF (``signoff``)
      - 0
-     - 0 (route)
-     - see record
-     - see record
+     - 0 (route), 1 (after the ECO, ``signoff`` OPEN)
+     - 9,101
+     - 59,892 (synthesis)
    * - r16c
      - nrx_head
      - as r16c lane
@@ -389,11 +389,11 @@ router's violation count.
      - slough_nrx
      - the top's tree of cda0ef8 (clk_ctl registers onto leaf nets) on the r14 views, a study
      - final database
-     - +0.7 (tree), +1.2 (global route), +52.0 (routed), +58.9 (final, SS alone)
+     - +0.7 (tree), +1.2 (global route), +52.0 (routed), +56.3 (final, SS alone)
      - 0
-     - +9.2 FF (final); shift-mode hold -36.8 ps FF in ``signoff``
+     - +10.1 FF (final, ECO of 1238e5c); ``signoff`` slack passes
      - 0
-     - 0 (route)
+     - 0 (route), routing and LVS pass in ``signoff``
      - not read
      - not read
 
