@@ -261,5 +261,18 @@ written.
      - 2.60% (r11)
      - 0.44% (study)
 
-Not done in r16: the head's final database and sign-off, a top on the r16
-partitions, flat timing, and the lane's pin beside the supply shape.
+The head's ECO was finished from its setup pass's database with the hold and
+shift passes of 6136d45 and the rest of that flow by make. Both passes routed
+every net again and ended with no marker::
+
+    [INFO FLW-0041] hold pass (func mode), routed: setup 14.4 ps (TNS 0.0), hold -3.0 ps (TNS -6.0)
+    [INFO FLW-0042] hold pass (func mode): 4675 cells not locked around the placer, 635 nets touched
+    [INFO FLW-0041] shift pass (shift mode), routed: setup 3639.8 ps (TNS 0.0), hold 3.4 ps (TNS 0.0)
+    [INFO FLW-0042] shift pass (shift mode): 4390 cells not locked around the placer, 68 nets touched
+    [INFO FLW-0041] shift pass (shift mode), routed again: setup 3643.3 ps (TNS 0.0), hold 3.0 ps (TNS 0.0)
+
+Its final report reads +19.0 ps of setup at SS and +3.0 ps of hold at FF, and
+``make final-check`` passes every target (utilization 54.3% against 54%).
+
+Not done in r16: the head's sign-off, a top on the r16 partitions, flat timing,
+and the lane's pin beside the supply shape.
