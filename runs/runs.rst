@@ -376,15 +376,15 @@ router's violation count.
      - 59,892 (synthesis)
    * - r16c
      - nrx_head
-     - as r16c lane
-     - see record
-     - +10.1 (tree), +14.3 (global route), +16.7 (routed)
+     - as r16c lane (ECO ended by the kernel for memory, finished from its setup pass)
+     - GDS
+     - +10.1 (tree), +14.3 (global route), +16.7 (routed), +19.0 (final, SS alone)
      - 0
-     - see record
+     - +3.0 FF (final)
      - 0
-     - 0 (route)
-     - see record
-     - see record
+     - 0 (route and ECO)
+     - 12,504 (54.3%)
+     - not read
    * - r16t
      - slough_nrx
      - the top's tree of cda0ef8 (clk_ctl registers onto leaf nets) on the r14 views, a study
