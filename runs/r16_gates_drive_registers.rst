@@ -274,5 +274,18 @@ every net again and ended with no marker::
 Its final report reads +19.0 ps of setup at SS and +3.0 ps of hold at FF, and
 ``make final-check`` passes every target (utilization 54.3% against 54%).
 
-Not done in r16: the head's sign-off, a top on the r16 partitions, flat timing,
-and the lane's pin beside the supply shape.
+``signoff run signoff/nrx_head.toml --record`` from the main checkout
+(``runs/excerpts/r16c_head_signoff.txt``)::
+
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row nrx_head:slack: remove the row
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL nrx_head (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed; the one failed item is the pending row for r14's hold
+miss, which the head no longer fails. The row is removed.
+
+Not done in r16: the head's sign-off without that row, a top on the r16
+partitions, flat timing, and the lane's pin beside the supply shape.

@@ -21,9 +21,11 @@ now repairs again on the new routes until setup holds. The r16c lane's
 FF) but routing, whose one marker, an M5 spacing at the pin of `wt_data[132]`
 beside a supply shape on the south edge, is on the pending list. The KLayout
 deck passes there, and rerouting that net made it worse, so the pin's place is
-the cause. The r16c head reached GDS with +19.0 ps of setup at SS, +3.0 ps of
-hold at FF, no router marker and 54.3% utilization in the flow's own report and
-`make final-check`; its `signoff` run had not finished when this was written. A study of the top on the r14
+the cause. The r16c head passed every `signoff` check (setup +19.0 ps at SS, hold
++2.95 ps at FF, routing, DRC, LVS, IR, gate-level simulation and mutants), and
+its verdict was FAIL only because the pending row for its r14 hold miss no
+longer failed; the row is removed, and a run without it had not finished when
+this was written. Its utilization is 54.3% (`make final-check`). A study of the top on the r14
 partitions' views, with this pass's tree and ECO changes, passes `signoff`'s
 slack (shift-mode hold included, which r14 missed by 36.8 ps), clocks, routing,
 electrical, static IR drop and LVS checks; its DRC had not finished. No top has
@@ -43,10 +45,10 @@ on views written before routing.
 |---|---|---|---|
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
 | clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -18.2 ps (flow report at SS, r15; -31.3 ps in r14a) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
-| clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS); head +19.0 ps (flow report); top +56.3 ps (flow report, study on the r14 views; `signoff` slack passes) | r16c (flow of 6136d45), r16t |
+| clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS); head +19.0 ps (`signoff`, SS); top +56.3 ps (flow report, study on the r14 views; `signoff` slack passes) | r16c (flow of 6136d45), r16t |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
 | hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +5.4 ps (FF, flow report) | r14b, r15 |
-| hold | no negative slack | lane +8.1 ps (`signoff`, FF); head +3.0 ps (FF, flow report); top passes in both modes at SS, TT and FF (`signoff`, study on the r14 views) | r16c, r16t |
+| hold | no negative slack | lane +8.1 ps (`signoff`, FF); head +2.95 ps (`signoff`, FF); top passes in both modes at SS, TT and FF (`signoff`, study on the r14 views) | r16c, r16t |
 | flat timing, functional | setup and hold met | setup +7.0 ps, hold +0.6 ps at SS (TT and FF not read in this pass); shift-mode hold -59.7 ps at SS | r14, `make flat-timing` |
 | routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
 | clock pin slew at TT | at most 60 ps | head passes (70.4 ps in r12, 176.8 ps in r11) | r14b |
