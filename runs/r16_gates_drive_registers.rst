@@ -230,8 +230,8 @@ flow's report. ``signoff run --only slack,clocks,routing,electrical,drc,lvs,ir``
 passed slack, clocks, routing, electrical, IR (0.44% on VDD, 0.43% on VSS) and
 LVS (``runs/excerpts/r16t_top_signoff_partial.txt``), where the last three had
 not been run on any top since r11 (IR 2.60%, two shorts at the north pins).
-Their pending rows are removed. The study's DRC had not finished when this was
-written.
+Their pending rows are removed. The study's DRC was stopped after about 70
+minutes, unfinished, to give the machine to the head's sign-off.
 
 .. list-table:: r16 against r14 and r15 (SS unless named)
    :header-rows: 1

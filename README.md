@@ -28,7 +28,7 @@ longer failed; the row is removed, and a run without it had not finished when
 this was written. Its utilization is 54.3% (`make final-check`). A study of the top on the r14
 partitions' views, with this pass's tree and ECO changes, passes `signoff`'s
 slack (shift-mode hold included, which r14 missed by 36.8 ps), clocks, routing,
-electrical, static IR drop and LVS checks; its DRC had not finished. No top has
+electrical, static IR drop and LVS checks; its DRC was stopped unfinished. No top has
 been built on the r16 partitions, so flat timing has not been read on them.
 Every miss is listed in `signoff/pending`. The RTL is frozen (see the
 implementation plan).
