@@ -287,5 +287,9 @@ Its final report reads +19.0 ps of setup at SS and +3.0 ps of hold at FF, and
 Every check passed; the one failed item is the pending row for r14's hold
 miss, which the head no longer fails. The row is removed.
 
-Not done in r16: the head's sign-off without that row, a top on the r16
-partitions, flat timing, and the lane's pin beside the supply shape.
+Run again without the row (``runs/excerpts/r16c_head_signoff.txt``)::
+
+    SIGNOFF PASS nrx_head
+
+Not done in r16: a top on the r16 partitions, flat timing, and the lane's pin
+beside the supply shape.

@@ -10,7 +10,7 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 
 ![The assembled design (r14): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
-The design is **not signed off**. r16 changed how the partitions' clocks are
+The design is **not signed off**, though its head partition is. r16 changed how the partitions' clocks are
 built: every copy of a clock gate (at most 24 registers within 30 um) is an
 ICGx5 in SLVT that drives its registers directly, and the tree is built on the
 clock net alone. That took about 48 ps off each partition's insertion delay,
@@ -21,11 +21,9 @@ now repairs again on the new routes until setup holds. The r16c lane's
 FF) but routing, whose one marker, an M5 spacing at the pin of `wt_data[132]`
 beside a supply shape on the south edge, is on the pending list. The KLayout
 deck passes there, and rerouting that net made it worse, so the pin's place is
-the cause. The r16c head passed every `signoff` check (setup +19.0 ps at SS, hold
-+2.95 ps at FF, routing, DRC, LVS, IR, gate-level simulation and mutants), and
-its verdict was FAIL only because the pending row for its r14 hold miss no
-longer failed; the row is removed, and a run without it had not finished when
-this was written. Its utilization is 54.3% (`make final-check`). A study of the top on the r14
+the cause. The r16c head is signed off: `SIGNOFF PASS` (setup +19.0 ps at SS, hold
++2.95 ps at FF, routing, DRC, LVS, IR, gate-level simulation and mutants), the
+first level to pass. Its utilization is 54.3% (`make final-check`). A study of the top on the r14
 partitions' views, with this pass's tree and ECO changes, passes `signoff`'s
 slack (shift-mode hold included, which r14 missed by 36.8 ps), clocks, routing,
 electrical, static IR drop and LVS checks; its DRC was stopped unfinished. No top has
