@@ -69,10 +69,10 @@ endef
 
 # $(call stage_rules,LEVEL,PARTITION VIEWS,PARTITION GDS,STAMPS OF BOTH)
 define stage_rules
-$(call stage,$(1),2_floorplan.odb,1_synth.v,flow/$(1)/floorplan.tcl,,2_floorplan,flow/tracks.tcl)
+$(call stage,$(1),2_floorplan.odb,1_synth.v,flow/$(1)/floorplan.tcl,,2_floorplan,flow/tracks.tcl flow/straps.tcl)
 $(BUILD)/$(1)/2_floorplan.odb: | $(2)
 $(call stage,$(1),3_scan.odb,2_floorplan.odb,flow/scan.tcl,,3_scan)
-$(call stage,$(1),4_power.odb,3_scan.odb,$(firstword $(wildcard flow/$(1)/power.tcl) flow/power.tcl),,4_power)
+$(call stage,$(1),4_power.odb,3_scan.odb,$(firstword $(wildcard flow/$(1)/power.tcl) flow/power.tcl),,4_power,flow/straps.tcl)
 $(call stage,$(1),5_1_stitched.odb,4_power.odb,flow/place.tcl,NRX_STOP=global,5_1_global,flow/stitch.tcl constraints/$(1)_func.sdc)
 $(call stage,$(1),5_3_detail.odb,4_power.odb,flow/place.tcl,,5_place,flow/stitch.tcl flow/picture.py constraints/$(1)_func.sdc)
 # The whole placement writes the global one's database on its way, so it answers for that stamp too.

@@ -105,6 +105,19 @@ proc ports {pattern} {
 set south [concat [ports clk] [ports rst_n] [ports scan_*] [ports lane_index*] [ports seq_*] \
     [ports bank_in_*] [ports bank_out_*] [ports wt_*] [ports halo_out_*]]
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+# No pin lies under a pair of M5 straps or within 0.1 um of one. The straps reach down to the
+# outer rail 0.25 um from the edge, and a pin beside one left its wire 36 nm from the VSS strap
+# after the ECO's reroute (r16c lane, one router marker).
+source $root/flow/straps.tcl
+set strap_margin 0.1
+set excluded {}
+for {set centre $strap_m5_offset} {$centre < $width} {set centre [expr {$centre + $strap_m5_pitch}]} {
+    set low [expr {$centre - $strap_m5_width / 2 - $strap_margin}]
+    set high [expr {$centre + 1.5 * $strap_m5_width + $strap_m5_spacing + $strap_margin}]
+    lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {max($low, 0.0)}] [expr {min($high, $width)}]]
+}
+puts "pins kept off [expr {[llength $excluded] / 2}] strap pairs on the south edge"
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1 \
+    {*}$excluded
 
 write_db $build/2_floorplan.odb
