@@ -502,13 +502,19 @@ utl::info FLW 27 [format "%d registers from %.1f to %.1f ps, mean %.1f ps, after
 
 # SRAM CLOCKS ONTO THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the SRAM, and the buffer joins the tree net
-# that lands the pin nearest the registers' mean arrival. The six nearest ungated nets that
-# switch up to 150 ps ahead of that mean are tried in turn. Hung on a leaf net directly, the pin
-# and its 28 um of wire slowed that leaf's edges to 70.4 ps at TT in the head (r12, u_tap_0).
+# that lands the pin nearest its target: the registers' mean arrival plus 10 ps. Hung on a leaf
+# net directly, the pin and its 28 um of wire slowed that leaf's edges to 70.4 ps at TT in the
+# head (r12, u_tap_0). The nets tried are the four nearest in each 20 ps band of how far ahead
+# of the target they switch, up to 150 ps. r16c tried the six nearest nets only, all leaves that
+# switch just ahead of the target, and every SRAM landed 35 to 43 ps after the mean, the latest
+# sinks of both partitions by 10 to 20 ps (final lane: registers 234.9 to 269.4 ps, SRAMs 272.3 to
+# 287.2 ps), which flat skew counts. The 10 ps stay because the paths into the lane's first bank
+# SRAM had 29.2 ps of setup slack with that later clock.
+set sram_offset 10.0
 if {[llength $sram_clocks] > 0} {
     set root_net [$block findNet [lindex [lindex $sram_clocks 0] 1]]
     set tree_nets [lindex [clock_fanout $root_net] 2]
-    set target [mean_arrival [leaf_registers $root_net]]
+    set target [expr {[mean_arrival [leaf_registers $root_net]] + $sram_offset}]
     set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
     foreach entry $sram_clocks {
         set pin [lindex $entry 0]
@@ -532,17 +538,22 @@ if {[llength $sram_clocks] > 0} {
         $buffer setPlacementStatus PLACED
         set input [$buffer findITerm A]
         lassign [$buffer getLocation] sram_x sram_y
-        set candidates {}
+        set bands {}
         foreach net $tree_nets {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set arrival [pin_arrival $driver]
             if {$arrival < $target - 150 || $arrival > $target} continue
             lassign [[$driver getInst] getLocation] x y
-            lappend candidates [list [expr {abs($x - $sram_x) + abs($y - $sram_y)}] $net]
+            set band [expr {min(int(($target - $arrival) / 20.0), 7)}]
+            dict lappend bands $band [list [expr {abs($x - $sram_x) + abs($y - $sram_y)}] $net]
+        }
+        set candidates {}
+        dict for {band nets} $bands {
+            lappend candidates {*}[lrange [lsort -integer -index 0 $nets] 0 3]
         }
         set best ""
-        foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
+        foreach candidate $candidates {
             set net [lindex $candidate 1]
             $input connect $net
             estimate_parasitics -placement
@@ -559,8 +570,8 @@ if {[llength $sram_clocks] > 0} {
         $input connect $best
         $buffer setDoNotTouch 1
         estimate_parasitics -placement
-        utl::info FLW 24 [format "%s clock at %.1f ps against a register mean of %.1f ps" \
-            $name [pin_arrival $pin] $target]
+        utl::info FLW 24 [format "%s clock at %.1f ps against a target of %.1f ps (%d nets tried)" \
+            $name [pin_arrival $pin] $target [llength $candidates]]
     }
 }
 
