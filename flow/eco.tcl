@@ -20,10 +20,19 @@ if {$level eq "slough_nrx"} {
 # A pass whose router stops on the kept wires of untouched nets (the r16 top study:
 # "checkConnectivity break", which ends the session) runs again with every signal net routed
 # from its guides, as the ECO did before r16.
+# Each pass's database is extracted in a session of its own, before the pass reads it: in the
+# r21 top study a pass that extracted in its own session lost the kept wires of 2,353 nets to
+# the router ("pin not visited"), as the r12 record saw patches lost after extraction.
 if {![info exists ::env(NRX_ECO_PASS)]} {
     foreach pass {setup hold shift} {
         set log $build/logs/6_4_eco_$pass.log
         set corners [dict get $pass_corners $pass]
+        if {[catch {exec env NRX_ECO_PASS=$pass NRX_ECO_EXTRACT=1 \
+                openroad -exit -no_init -threads [ord::thread_count] [info script] \
+                > $build/logs/6_4_eco_${pass}_extract.log 2>@1}]} {
+            puts [exec tail -20 $build/logs/6_4_eco_${pass}_extract.log]
+            fail "extraction for the ECO pass $pass failed" 50
+        }
         if {[catch {exec env NRX_ECO_PASS=$pass NRX_CORNERS=$corners \
                 openroad -exit -no_init -threads [ord::thread_count] [info script] > $log 2>@1}]} {
             file rename -force $log $build/logs/6_4_eco_${pass}_touched.log
@@ -43,6 +52,17 @@ set source [dict get {setup 6_3_route.odb hold 6_4_eco_setup.odb shift 6_4_eco_f
 set result [dict get {setup 6_4_eco_setup.odb hold 6_4_eco_func.odb shift 6_4_eco.odb} $pass]
 set mode [dict get {setup func hold func shift shift} $pass]
 read_db $build/$source
+
+# EXTRACTION
+# The routed wires are extracted as in the fill stage, so that repair sees the delays that
+# sign-off will see. This session only extracts and writes the parasitics.
+if {[info exists ::env(NRX_ECO_EXTRACT)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/6_4_${pass}.spef
+    file delete ${level}.totCap
+    exit
+}
 file delete {*}[glob -nocomplain $build/reports/6_4_${pass}_*]
 set_parasitics
 set ::clock_tree_built 1
@@ -72,13 +92,6 @@ proc read_extracted {spef} {
     }
 }
 
-# EXTRACTION
-# The routed wires are extracted as in the fill stage, so that repair sees the delays that
-# sign-off will see.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_4_${pass}.spef
-file delete ${level}.totCap
 read_extracted $build/6_4_${pass}.spef
 
 proc slack_summary {label} {
