@@ -81,7 +81,7 @@ $(BUILD)/$(1)/5_3_detail.odb: | $(BUILD)/$(1)/stamps/5_1_stitched.odb
 $(call stage,$(1),6_1_cts.odb,5_3_detail.odb,$(firstword $(wildcard flow/$(1)/cts.tcl) flow/cts.tcl),NRX_CORNERS="SS FF",6_1_cts,flow/clock_leaves.tcl constraints/$(1)_func.sdc)
 $(call stage,$(1),6_2_grt.odb,6_1_cts.odb,flow/global_route.tcl,NRX_CORNERS="SS FF",6_2_grt,constraints/$(1)_func.sdc)
 $(call stage,$(1),6_3_route.odb,6_2_grt.odb,flow/detail_route.tcl,,6_3_route,constraints/$(1)_func.sdc)
-$(call stage,$(1),6_4_eco.odb,6_3_route.odb,flow/eco.tcl,NRX_CORNERS="SS FF",6_4_eco,constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
+$(call stage,$(1),6_4_eco.odb,6_3_route.odb,flow/eco.tcl,NRX_CORNERS="SS FF",6_4_eco,flow/eco_clock.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
 $(call stage,$(1),6_5_fix.odb,6_4_eco.odb,flow/route_fix.tcl,,6_5_fix)
 $(call stage,$(1),6_final.odb,6_5_fix.odb,flow/finish.tcl,,6_final)
 

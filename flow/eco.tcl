@@ -13,9 +13,15 @@ source $::env(NRX_ROOT)/flow/setup.tcl
 # ps into clk_ctl registers with both corners, +1.3 ps with the fast corner alone, on the r11
 # top). The r14 top's hold pass read -182.2 ps with both, repaired 98 nets against it, and its
 # setup went from +15.3 to -2.9 ps in the same two-corner reading.
+# The top runs a clock pass first, at SS alone, which balances the partitions' clock pins and
+# the clk_ctl leaves on the extracted wires (flow/eco_clock.tcl).
 set pass_corners {setup {} hold {SS FF} shift {SS FF}}
+set passes {setup hold shift}
+set sources {setup 6_3_route.odb hold 6_4_eco_setup.odb shift 6_4_eco_func.odb}
 if {$level eq "slough_nrx"} {
-    set pass_corners {setup {} hold FF shift FF}
+    set pass_corners {clock {} setup {} hold FF shift FF}
+    set passes {clock setup hold shift}
+    set sources {clock 6_3_route.odb setup 6_4_eco_clock.odb hold 6_4_eco_setup.odb shift 6_4_eco_func.odb}
 }
 # A pass whose router stops on the kept wires of untouched nets (the r16 top study:
 # "checkConnectivity break", which ends the session) runs again with every signal net routed
@@ -24,7 +30,7 @@ if {$level eq "slough_nrx"} {
 # r21 top study a pass that extracted in its own session lost the kept wires of 2,353 nets to
 # the router ("pin not visited"), as the r12 record saw patches lost after extraction.
 if {![info exists ::env(NRX_ECO_PASS)]} {
-    foreach pass {setup hold shift} {
+    foreach pass $passes {
         set log $build/logs/6_4_eco_$pass.log
         set corners [dict get $pass_corners $pass]
         if {[catch {exec env NRX_ECO_PASS=$pass NRX_ECO_EXTRACT=1 \
@@ -48,9 +54,9 @@ if {![info exists ::env(NRX_ECO_PASS)]} {
     exit
 }
 set pass $::env(NRX_ECO_PASS)
-set source [dict get {setup 6_3_route.odb hold 6_4_eco_setup.odb shift 6_4_eco_func.odb} $pass]
-set result [dict get {setup 6_4_eco_setup.odb hold 6_4_eco_func.odb shift 6_4_eco.odb} $pass]
-set mode [dict get {setup func hold func shift shift} $pass]
+set source [dict get $sources $pass]
+set result [dict get {clock 6_4_eco_clock.odb setup 6_4_eco_setup.odb hold 6_4_eco_func.odb shift 6_4_eco.odb} $pass]
+set mode [dict get {clock func setup func hold func shift shift} $pass]
 read_db $build/$source
 
 # EXTRACTION
@@ -119,7 +125,9 @@ foreach net [$block getNets] {
 # routed again in each hold pass (func +5.0 to +2.8 ps, shift +5.3 to -2.3 ps), and its final
 # database missed hold at FF by 1.2 ps on a port path.
 global_route -start_incremental
-if {$pass eq "setup"} {
+if {$pass eq "clock"} {
+    source $root/flow/eco_clock.tcl
+} elseif {$pass eq "setup"} {
     repair_design -slew_margin 10 -cap_margin 10
     # Buffer removal crashed repair on the routed lane (signal 11 in its first move, r12).
     repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
@@ -261,6 +269,9 @@ write_spef $build/6_4_${pass}_routed.spef
 file delete ${level}.totCap
 read_extracted $build/6_4_${pass}_routed.spef
 slack_summary "$pass pass ($mode mode), routed again"
+if {$pass eq "clock"} {
+    report_partition_clocks "clock pass, routed again"
+}
 
 # WORSE
 # A setup pass whose repairs, once routed, leave setup worse than before passes its input on.

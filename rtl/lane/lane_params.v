@@ -11,7 +11,9 @@ module lane_params #(
   input [44:0] pw_preload,
   input [3:0] dw_bias_channel,
   input [3:0] dw_quant_channel,
-  input [LANES*4-1:0] pw_quant_channel,
+  // Three copies of each engine's channel: the first selects scale[7:0], the second
+  // scale[15:8] and the third the shift.
+  input [LANES*12-1:0] pw_quant_channel,
   output [23:0] dw_bias,
   output [15:0] dw_scale,
   output [4:0] dw_shift,
@@ -61,9 +63,11 @@ module lane_params #(
   // POINTWISE SELECT
   generate
     for (e = 0; e < LANES; e = e + 1) begin : g_lane
-      wire [20:0] pw_quant = pw_quants[pw_quant_channel[e*4 +: 4]*21 +: 21];
-      assign pw_scale[e*16 +: 16] = pw_quant[15:0];
-      assign pw_shift[e*5 +: 5] = pw_quant[20:16];
+      wire [20:0] pw_quant_low = pw_quants[pw_quant_channel[e*12 +: 4]*21 +: 21];
+      wire [20:0] pw_quant_high = pw_quants[pw_quant_channel[e*12+4 +: 4]*21 +: 21];
+      wire [20:0] pw_quant_shift = pw_quants[pw_quant_channel[e*12+8 +: 4]*21 +: 21];
+      assign pw_scale[e*16 +: 16] = {pw_quant_high[15:8], pw_quant_low[7:0]};
+      assign pw_shift[e*5 +: 5] = pw_quant_shift[20:16];
     end
   endgenerate
 

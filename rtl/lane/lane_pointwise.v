@@ -19,6 +19,7 @@ module lane_pointwise #(
   output [LANES-1:0] result_valid,
   output [LANES*32-1:0] result_sum,
   output [LANES*4-1:0] result_channel,
+  output [LANES*12-1:0] result_select,
   output [LANES*RES_W-1:0] result_slot
 );
 
@@ -273,6 +274,11 @@ module lane_pointwise #(
       reg [31:0] sum_q;
       reg [3:0] channel_q;
       reg [RES_W-1:0] slot_q;
+      // Three copies of the channel for the parameter select, one for each slice of the
+      // selected scale and shift: one copy drove all 21 bits of the 16-way select, 122 loads
+      // behind one BUFx24, and the lane missed setup by 25.6 ps through it once routed (r20,
+      // channel_q[0] to the requantizer's sum_q[22]).
+      (* keep *) reg [11:0] select_q;
 
       always @(posedge clk) begin
         if (!rst_n)
@@ -299,12 +305,14 @@ module lane_pointwise #(
       always @(posedge sum_clk) begin
         sum_q <= pick_total;
         channel_q <= pair[3:0];
+        select_q <= {3{pair[3:0]}};
         slot_q <= re_slot;
       end
 
       assign result_valid[e] = valid_q;
       assign result_sum[e*32 +: 32] = sum_q;
       assign result_channel[e*4 +: 4] = channel_q;
+      assign result_select[e*12 +: 12] = select_q;
       assign result_slot[e*RES_W +: RES_W] = slot_q;
     end
   endgenerate

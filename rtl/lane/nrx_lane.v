@@ -179,6 +179,7 @@ module nrx_lane #(
 
   // PARAMETERS
   wire [ENGINES*4-1:0] pw_quant_channel;
+  wire [ENGINES*12-1:0] pw_quant_select;
   wire [23:0] dw_bias;
   wire [15:0] dw_scale;
   wire [4:0] dw_shift;
@@ -198,7 +199,7 @@ module nrx_lane #(
     .pw_preload(wt_data_q[108:64]),
     .dw_bias_channel(wt_index_q - 4'd1),
     .dw_quant_channel(wt_index_q - 4'd3),
-    .pw_quant_channel(pw_quant_channel),
+    .pw_quant_channel(pw_quant_select),
     .dw_bias(dw_bias),
     .dw_scale(dw_scale),
     .dw_shift(dw_shift),
@@ -338,6 +339,7 @@ module nrx_lane #(
     .result_valid(result_valid),
     .result_sum(result_sum),
     .result_channel(pw_quant_channel),
+    .result_select(pw_quant_select),
     .result_slot(result_slot)
   );
 
