@@ -203,7 +203,7 @@ writes now.
      - input
      - 1
      - pin at most 250 after the top's ``clk`` port (SS)
-     - registers' mean 270 to 320 after the pin (SS)
+     - registers and SRAMs within 60 of each other behind the pin, derates included (SS)
      - no window
      - no window
      - BUFx4_ASAP7_75t_L
@@ -326,7 +326,7 @@ writes now.
      - input
      - 1
      - pin at most 250 after the top's ``clk`` port (SS)
-     - registers' mean 270 to 320 after the pin (SS)
+     - registers and SRAMs within 60 of each other behind the pin, derates included (SS)
      - no window
      - no window
      - BUFx4_ASAP7_75t_L

@@ -462,7 +462,7 @@ SS. The budget:
    * - ``clk`` pin to each partition clock pin
      - at most 250 ps
    * - partition clock pin to its registers and SRAM clock pins
-     - 270 to 320 ps
+     - a window at most 60 ps wide, derates included (first 270 to 320 ps)
    * - top registers
      - the partitions' mean register arrival (about 545 ps) within 50 ps
    * - ``clk_ctl`` gate
@@ -471,6 +471,18 @@ SS. The budget:
 The top's registers are balanced to the partitions' registers, not clocked
 early, so that the registered partition boundaries need few hold buffers.
 Insertion and skew are measured flat across both levels by our own script.
+
+The window inside a partition is restated from the skew limit. Skew is read
+with the 5% derates on both sides: the latest late arrival less the earliest
+early one. The top's part of the path, about 220 ps to the partition pins, then
+spreads by 0.1 x 220 = 22 ps from the derates alone. With the partition pins
+matched within about 10 ps and the top's registers inside the partitions'
+spread, 100 ps leaves about 60 ps for the sinks of one partition behind its
+pin, derates included. Where that window lies does not bear on skew, since the
+top's tree balances the pins against the mean that each partition's slow view
+records. The first window, 270 to 320 ps, fixed its place as well, and the r16
+trees land earlier: a mean of 189 ps in the lanes and 209 ps in the head behind
+their pins (flat, r21).
 
 Port budgets
 ~~~~~~~~~~~~

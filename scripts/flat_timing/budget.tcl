@@ -1,9 +1,13 @@
 # CLOCK LATENCY BUDGET
-# At SS in the functional mode, in ps from the top's clk port, as the plan derives it
+# At SS in the functional mode, in ps from the top's clk port, as the plan derives it. Inside a
+# partition the window is the span of its sinks behind its pin: the latest late arrival less the
+# pin's late arrival, less the earliest early arrival less the pin's early one, with the 5%
+# derates on both sides. The plan's first window, 270 to 320 ps, set where the sinks land as
+# well; the top's tree balances against whatever mean the partitions' views record, so only the
+# width bears on skew (see the implementation plan, clock latency budget).
 set clock_budget [dict create \
     partition_pin_max 250.0 \
-    inside_min 270.0 \
-    inside_max 320.0 \
+    inside_span_max 60.0 \
     top_balance 50.0 \
     clk_insertion_max 595.0 \
     clk_ctl_insertion_max 714.0 \

@@ -705,7 +705,7 @@ set pin_arrivals {}
 if {[dict size $partitions]} {
     puts ""
     puts "Partition clock pins, clk rise (ps)"
-    puts [format "  %-10s %9s %9s %9s %9s %9s" partition drv_min drv_max first_min first_max inside]
+    puts [format "  %-10s %9s %9s %9s %9s %9s %9s" partition drv_min drv_max first_min first_max inside span]
     dict for {instance master} $partitions {
         set boundary [get_pins -quiet $instance/clk]
         if {$boundary eq ""} {
@@ -740,11 +740,16 @@ if {[dict size $partitions]} {
             fail "$instance: no clk sinks inside"
             continue
         }
-        set inside [expr {[dict get [summary $rows] mean] - ($first_min + $first_max) / 2.0}]
-        dict set pin_arrivals $instance [list $first_max $inside]
-        puts [format "  %-10s %9.1f %9.1f %9.1f %9.1f %9.1f" $instance $driver_min $driver_max $first_min $first_max $inside]
+        set stats [summary $rows]
+        set inside [expr {[dict get $stats mean] - ($first_min + $first_max) / 2.0}]
+        set span [expr {([dict get $stats late] - $first_max) - ([dict get $stats early] - $first_min)}]
+        dict set pin_arrivals $instance [list $first_max $inside $span]
+        puts [format "  %-10s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $instance $driver_min $driver_max $first_min $first_max \
+            $inside $span]
     }
     puts "  inside: mean arrival at the partition's registers and SRAM clock pins, less the pin's"
+    puts "  span: their latest late arrival less the pin's late one, less their earliest early"
+    puts "        arrival less the pin's early one"
 }
 
 # BUDGET
@@ -764,10 +769,10 @@ if {$corner ne "SS" || $mode ne "func"} {
 } elseif {[dict size $partitions]} {
     puts "Clock budget (SS)"
     dict for {instance figures} $pin_arrivals {
-        lassign $figures arrival inside
+        lassign $figures arrival inside span
         check [expr {$arrival <= $partition_pin_max}] [format "clk to %s/clk %.1f ps, at most %g" $instance $arrival $partition_pin_max]
-        check [expr {$inside >= $inside_min && $inside <= $inside_max}] \
-            [format "inside %s %.1f ps, %g to %g" $instance $inside $inside_min $inside_max]
+        check [expr {$span <= $inside_span_max}] \
+            [format "inside %s %.1f ps wide (mean %.1f ps), at most %g" $instance $span $inside $inside_span_max]
     }
     set partition_rows {}
     dict for {instance master} $partitions {
@@ -799,8 +804,9 @@ if {$corner ne "SS" || $mode ne "func"} {
 } else {
     puts "Clock budget, $top alone (SS)"
     set inside [dict get $clock_stats clk all mean]
-    check [expr {$inside >= $inside_min && $inside <= $inside_max}] \
-        [format "inside %s %.1f ps, %g to %g" $top $inside $inside_min $inside_max]
+    set span [dict get $clock_stats clk all skew]
+    check [expr {$span <= $inside_span_max}] \
+        [format "inside %s %.1f ps wide (mean %.1f ps), at most %g" $top $span $inside $inside_span_max]
     check [expr {[dict get $clock_stats clk all skew] <= $skew_max}] \
         [format "clk skew %.1f ps, at most %g" [dict get $clock_stats clk all skew] $skew_max]
 }

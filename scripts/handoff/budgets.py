@@ -206,8 +206,8 @@ def table(partition, ports, clock_budget, top_ports):
             if entry['is_clock']:
                 if mode == 'func':
                     cells += [f'pin at most {number(clock_budget["partition_pin_max"])} after the top\'s ``clk`` port (SS)',
-                              f'registers\' mean {number(clock_budget["inside_min"])} to '
-                              f'{number(clock_budget["inside_max"])} after the pin (SS)']
+                              f'registers and SRAMs within {number(clock_budget["inside_span_max"])} '
+                              f'of each other behind the pin, derates included (SS)']
                 else:
                     cells += ['no window', 'no window']
                 continue
