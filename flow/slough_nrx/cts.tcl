@@ -300,6 +300,114 @@ dict for {entry pins} $group_pins {
 }
 utl::info FLW 33 "$padded delay buffers in the tree"
 
+# FAR REGISTERS
+# A register that the walk above moved onto the nearest leaf can still lie far from its leaf
+# buffer: in r23 the divider's phase register was 117 um from it and landed 13 ps after the
+# top's other registers (flat, 470.8 ps late), the latest top sink on clk, and the reset
+# synchronizer's first stage 102 um. Each register more than 30 um from its leaf buffer gets a
+# BUFx4 of its own beside it, hung on the tree net of its clock that lands it nearest the mean
+# of that clock's top registers: the four nearest nets in each 20 ps band ahead of it are tried.
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![string match clktrunk* [[$driver getInst] getName]]} {
+            lappend nets $net
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clktrunk* [$inst getName]]} continue
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            }
+        }
+    }
+    return $nets
+}
+proc top_registers {root} {
+    global partition_masters
+    set registers {}
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $partition_masters || [string match BUF* $master] || [string match ICG* $master]} continue
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+set far_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set far_count 0
+foreach clock_root [list $clock_net $divided] {
+    set registers [top_registers $clock_root]
+    set target [mean_arrival $registers]
+    set nets [tree_nets $clock_root]
+    foreach iterm $registers {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 30 * $dbu} continue
+        set name [[$iterm getInst] getName]
+        set before [pin_arrival $iterm]
+        set buffer [odb::dbInst_create $block $far_master clkfar_$far_count]
+        set far_net [odb::dbNet_create $block clkfar_net_$far_count]
+        incr far_count
+        $far_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $far_net
+        [$buffer findITerm Y] connect $far_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        set bands {}
+        foreach candidate $nets {
+            set candidate_driver [$candidate getFirstOutput]
+            set arrival [pin_arrival $candidate_driver]
+            if {$arrival < $target - 150 || $arrival > $target} continue
+            lassign [[$candidate_driver getInst] getLocation] cx cy
+            set band [expr {min(int(($target - $arrival) / 20.0), 7)}]
+            dict lappend bands $band [list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate]
+        }
+        set tried {}
+        dict for {band entries} $bands {
+            lappend tried {*}[lrange [lsort -integer -index 0 $entries] 0 3]
+        }
+        set best ""
+        foreach entry $tried {
+            set candidate [lindex $entry 1]
+            $input connect $candidate
+            update_clocks
+            set error [expr {abs([pin_arrival $iterm] - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $candidate
+                set best_error $error
+            }
+            $input disconnect
+        }
+        if {$best eq ""} {
+            fail "no tree net found for $name" 57
+        }
+        $input connect $best
+        $buffer setDoNotTouch 1
+        update_clocks
+        utl::info FLW 58 [format "%s, far from its leaf buffer: %.1f ps, now %.1f ps against a mean of %.1f ps (%d nets tried)" \
+            $name $before [pin_arrival $iterm] $target [llength $tried]]
+    }
+}
+
 detailed_placement -max_displacement {300 300}
 update_clocks
 write_db $build/6_1_tree.odb
