@@ -1,0 +1,101 @@
+r20 to r24: pins off the straps, SRAM clocks, the ECO's extraction, the top's clock pass and the lane's select copies
+======================================================================================================================
+
+These runs follow r16c, on 8 threads for the partitions and 4 to 6 for the top
+studies. Each names the commit of its flow. Figures are at SS with 5% derates
+unless they say otherwise.
+
+r20: the lane's pins and the SRAM clocks (lane and head, commits 65fe368, 48db19b, 89112d1)
+-----------------------------------------------------------------------------------------------
+
+The r16c lane's one router marker was an M5 spacing between the pin wire of
+``wt_data[132]`` and a VSS strap 36 nm away. The pins were placed at the
+floorplan, before the grid, and 62 strap pieces reach down to the outer rail
+0.25 um from the south edge. In the r16c floorplan the nearest M5 pin overlapped
+a strap pair (-0.06 um, ``bank_in_wdata[122]``). The floorplan now keeps every
+south pin 0.1 um clear of each of the 31 strap pairs (``flow/straps.tcl`` holds
+the strap geometry for both stages); in r20 the nearest pin is 0.108 um from a
+strap (``bank_in_wdata[121]``), read from ``4_power.odb`` by a scratch script.
+
+The SRAMs' clock pins were the latest sinks of both partitions: each SRAM's
+clock buffer tried the six nearest tree nets, all leaves that switch just ahead
+of the registers' mean, and landed 35 to 43 ps after it (r16c tree stage,
+``FLW-0024``). On the routed r16c lane the registers arrived from 234.9 to
+269.4 ps and the SRAMs from 272.3 to 287.2 ps. The buffer now aims at the mean
+plus 10 ps and tries the four nearest nets in each 20 ps band ahead of that
+target. The 10 ps stay because the paths into the lane's first bank SRAM had
+29.2 ps of setup slack with the later clock::
+
+    r16c  [INFO FLW-0024] u_bank/g_sram\[0\].u_sram/u_ram clock at 306.5 ps against a register mean of 267.7 ps
+    r20   [INFO FLW-0024] u_bank/g_sram\[0\].u_sram/u_ram clock at 269.6 ps against a target of 268.7 ps (24 nets tried)
+    r20   [INFO FLW-0024] u_weights/u_tap_0/u_ram clock at 280.2 ps against a target of 276.8 ps (24 nets tried)
+
+The r20 lane reached +17.6 ps at placement, +4.5 ps after the tree, +12.4 ps
+at global routing and no router marker after detailed routing, and then
+-25.6 ps (TNS -419.4 ps, 35 endpoints) on the extracted route::
+
+    u_pointwise/g_lane[0].channel_q[0]$_DFF_P_/QN      299.3
+    place2738/Y (BUFx24, fanout 122, 103.3 fF)          357.0
+    u_params/place2736/Y (BUFx3)                        481.6   124.6 ps, mostly the wire before it
+    u_params/_4300_/Y ... u_requant/u_tree ...
+    u_residual/g_lane[0].u_requant/sum_q[22]$_DFF_P_/D 1071.4   -25.6 slack (VIOLATED)
+
+The ECO's setup pass repaired it to +5.2 ps on estimated wires, and the
+routed result read -46.3 ps, so the pass handed its input on (``FLW-0043``).
+The run was stopped in the hold pass. The cause is the select: one channel
+register drives all 21 bits of the 16-way choice of the pointwise scale and
+shift. The freeze allows an RTL change to a path that the extracted report
+shows failing, and r24 takes it.
+
+r21: the top on the r16c partitions (commit 65fe368)
+-------------------------------------------------------
+
+The top's flow on the r16c views, by ``make top`` in a checkout of its own with
+the partitions' products held (``make -o``), 6 threads. Its flow report read
++22.3 ps setup at SS and +6.2 ps hold at FF. Every ECO pass's touched-net route
+stopped on the kept wires (``checkConnectivity``, 938,758 markers in the first
+iteration) and fell back to routing every net.
+
+Flat timing (``make flat-timing``) passed setup (+5.5 ps) and hold (+24.3 ps) at
+SS and both modes at TT, and failed on skew::
+
+    Clock clk latency (ps)
+      group        sinks       min       max      mean      skew
+      top           1092     379.9     468.3     415.1      88.4
+      u_head        7870     383.9     472.6     424.8      88.8
+      u_lane0       7140     378.3     466.8     418.0      88.6
+      u_lane1       7140     349.4     434.7     387.5      85.3
+      sram            19     384.0     496.2     437.7     112.2
+      all          37541     349.4     496.2     407.8     146.8
+    Partition clock pins, clk rise (ps)
+      partition    drv_min   drv_max first_min first_max    inside
+      u_head         194.8     220.2     201.0     230.5     209.0
+      u_lane0        194.0     219.1     211.9     247.0     188.6
+      u_lane1        165.2     187.1     183.0     214.9     188.5
+      FAIL clk skew 146.8 ps, at most 100
+      FAIL clk_ctl skew 100.7 ps, at most 100
+
+Lanes 1 and 2 sat 31 ps ahead of lanes 0 and 3, where the tree stage had read
+7 ps on estimated wires. The hub's wires took 10 ps to the middle stages of
+lanes 1 and 2 and 26 ps to the others, against 13 and 18 ps estimated (one
+session with both the estimate and the extracted SPEF on the final database).
+The latest sinks were the head's SRAMs (r16c, before the SRAM change), and
+clk_ctl's 257 registers spread over 39 ps (455 to 494 ps), on 13 leaves.
+
+With the window inside each partition restated as a span (see the
+implementation plan, clock latency budget), the same run reads lanes 71.3 ps
+and head 82.8 ps wide against at most 60 ps, with the SRAMs as the latest
+sinks: the new check fails on these partitions.
+
+r22: the ECO's extraction in a session of its own (study on the r21 route, commit 89112d1)
+---------------------------------------------------------------------------------------------
+
+Each pass's database is now extracted in a session that only extracts and
+writes the SPEF, and the pass reads it. On the r21 top's route, every pass
+routed its touched nets alone::
+
+    setup pass: 14 nets touched; 371 markers after the first iteration, 0 after four; setup 39.1 -> 39.2 ps
+    shift pass: 55 nets touched; hold -32.6 -> +10.4 ps (routed and extracted again)
+
+With the extraction in the pass's own session (r21), the router had found
+2,353 nets with pins that their kept wires no longer reached.
