@@ -206,7 +206,10 @@ dict for {name net} $touched {
 # access point (DRT-1231, on a scan enable net in the lane study), so that pin's net loses its
 # wires too and the route is run again.
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/6_4_${pass}_congestion.rpt
+# Congestion is allowed here, as in the global-route stage's repair rounds, and left to the
+# router: the r20 head's hold pass put 156 hold buffers at the weight SRAMs' pins, and the
+# incremental global route stopped on congestion (GRT-0116) in both of its tries.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_4_${pass}_congestion.rpt
 # Where the router cannot take the kept wires as they are, every signal net is routed again
 # from its guides.
 proc route_all {reason} {

@@ -8,7 +8,9 @@
 # estimated. Flat timing then read 146.8 ps of clk skew, with lanes 1 and 2 the earliest sinks.
 # Here each partition's clock pin gets delay buffers until its registers' arrival, the pin's
 # arrival plus the mean insertion that the partition's slow view records, is within half a
-# buffer of the latest partition's. The register file's clk_ctl leaves are padded in the same way
+# buffer of the latest partition's. The buffers go ahead of the trunk's last BUFx12, beside it,
+# which still drives the pin: a BUFx2 put between that buffer and the pin itself (r23, first
+# try) was legalized away from the pin and added 65 ps where 20 ps were wanted. The register file's clk_ctl leaves are padded in the same way
 # toward the late end of that clock's leaves, since its 257 registers spread over 39 ps (455 to
 # 494 ps, flat, r21). The changed nets are routed again with the rest of the pass.
 # A new net has no extracted parasitics in this session, so a buffer's delay is taken from the
@@ -73,9 +75,14 @@ dict for {name arrival} $arrivals {
     set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5))}]
     if {$count == 0} continue
     set pin [sta::sta_to_db_pin [get_pins $name]]
-    lassign [$pin getAvgXY] found x y
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        fail "$name is not driven by a trunk buffer" 56
+    }
+    set trunk [$driver getInst]
+    lassign [$trunk getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
-        eco_pad $name $x $y
+        eco_pad [$trunk getName]/A $x $y
     }
     utl::info FLW 53 [format "%s: %d delay buffers for %.1f ps behind the latest partition" $name $count \
         [expr {$latest - $arrival}]]
