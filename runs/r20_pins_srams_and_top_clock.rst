@@ -99,3 +99,53 @@ routed its touched nets alone::
 
 With the extraction in the pass's own session (r21), the router had found
 2,353 nets with pins that their kept wires no longer reached.
+
+r23: the top's clock pass (study on the r21 route, commit 7060111 with its fix)
+----------------------------------------------------------------------------------
+
+The top's ECO now starts with a clock pass at SS on the extracted route
+(``flow/eco_clock.tcl``). Each partition's clock pin gets delay buffers until
+its registers, the pin's arrival plus the mean that its slow view records, are
+within half a buffer of the latest partition's, and the clk_ctl leaves below
+20 ps before the latest leaf get one buffer each. A first try put the buffer
+between the trunk's last BUFx12 and the pin; it was legalized away from the pin
+and added 65 ps (lanes 1 and 2 from 195.5 to 260.3 ps). The buffers now go
+ahead of that BUFx12, beside it::
+
+    [INFO FLW-0052] clock pass, routed: u_lane0/clk registers at 431.3 ps (pin at 211.5 ps)
+    [INFO FLW-0052] clock pass, routed: u_lane1/clk registers at 415.3 ps (pin at 195.5 ps)
+    [INFO FLW-0053] u_lane1/clk: 1 delay buffers for 18.7 ps behind the latest partition
+    [INFO FLW-0055] clk_ctl: 13 leaves, means up to 496.1 ps; 8 leaves below 466.1 ps padded
+    [INFO FLW-0052] clock pass, routed again: u_head/clk registers at 434.0 ps (pin at 208.3 ps)
+    [INFO FLW-0052] clock pass, routed again: u_lane1/clk registers at 435.9 ps (pin at 216.1 ps)
+    [INFO FLW-0052] clock pass, routed again: u_lane2/clk registers at 443.9 ps (pin at 224.1 ps)
+
+Flat timing (the same r16c partitions)::
+
+    corner mode       setup   setup_tns  count      hold    hold_tns  count  insertion     skew  verdict
+    SS     func         5.5         0.0      0      24.3         0.0      0      481.5    117.3  FAIL
+    TT     func       220.3         0.0      0      15.3         0.0      0      382.5     91.4  PASS
+    FF     func       290.1         0.0      0       3.9         0.0      0      329.1     87.8  PASS
+      ok   clk_ctl skew 89.4 ps, at most 100
+      FAIL clk skew 117.3 ps, at most 100
+      latest u_lane2/u_bank/g_sram[2].u_sram/u_ram/clk 481.5, earliest u_lane3/u_params/g_channel[3].dw_set[3]$_DFF_P_/CLK 364.2
+
+clk skew fell from 146.8 to 117.3 ps and clk_ctl's from 100.7 to 89.4 ps. The
+latest sink is still an r16c SRAM, and the top's own registers reach 470.8 ps
+late: the divider's phase register lies 117 um from the leaf buffer that the
+tree's leaf walk gave it, the reset synchronizer's first stage 102 um. The top's
+tree stage now gives each register more than 30 um from its leaf buffer a
+BUFx4 beside it, hung on the tree net that lands it nearest its clock's mean. A
+tree-stage run on the r21 placement (study, 4 threads) moved five::
+
+    [INFO FLW-0058] u_clock_div/phase$_DFF_P_, far from its leaf buffer: 535.1 ps, now 458.6 ps against a mean of 477.5 ps (10 nets tried)
+    [INFO FLW-0058] u_reset_sync/u_sync/first$_DFF_P_, far from its leaf buffer: 504.9 ps, now 470.8 ps against a mean of 477.5 ps (14 nets tried)
+
+r24: the lane with three copies of the channel select (commit 7060111)
+-------------------------------------------------------------------------
+
+The pointwise engine keeps three registered copies of its channel, each
+selecting one slice of the scale and shift (scale[7:0], scale[15:8], shift),
+marked keep so that synthesis does not merge them (52 lines name them in the
+netlist). The bench at the top runs the same tile (85,656 cycles) and workload
+(480,280 cycles), by ``signoff run --only lock,design,bench`` on the lane.

@@ -396,7 +396,50 @@ router's violation count.
      - 0 (route), routing and LVS pass in ``signoff``
      - not read
      - not read
-
+   * - r20
+     - nrx_lane
+     - south pins kept 0.1 um off the M5 strap pairs, SRAM clocks at the registers' mean plus 10 ps (flow of 48db19b, ECO of 89112d1)
+     - stopped in the ECO
+     - +17.6 (placement), +4.5 (tree), +12.4 (global route), -25.6 (routed, extracted)
+     - -419.4 (routed)
+     - +17.1 SS (routed)
+     - 0
+     - 0 (route)
+     - not kept
+     - not kept
+   * - r21
+     - slough_nrx
+     - the top's flow of 65fe368 on the r16c partitions
+     - GDS, flat timing
+     - +22.3 (final, SS alone); flat +5.5
+     - 0
+     - +6.2 FF (final); flat +24.3 SS, +3.9 FF
+     - 0
+     - 0 (route)
+     - not read
+     - not read
+   * - r22
+     - slough_nrx
+     - study: the ECO with each pass's extraction in a session of its own, on the r21 route
+     - final database
+     - +39.1 (routed), +39.2 (ECO)
+     - 0
+     - shift -32.6 to +10.4 (SS and FF)
+     - 0
+     - 0 (every pass routed its touched nets alone)
+     - not read
+     - not read
+   * - r23
+     - slough_nrx
+     - study: r22 with the top's ECO clock pass (partition pins and clk_ctl leaves balanced on extracted wires)
+     - GDS, flat timing
+     - +39.1 (ECO); flat +5.5
+     - 0
+     - flat +24.3 SS, +3.9 FF
+     - 0
+     - 0
+     - not read
+     - not read
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
 (partitions through routing and GDS), r09 (the top's clock tree and global
