@@ -1,18 +1,18 @@
 name,figure,value
 nrx_head,bench_tile_cycles,85656
 nrx_head,bench_workload_cycles,480276
-nrx_head,cell_area_um2,12377.1
+nrx_head,cell_area_um2,12365.3
 nrx_head,core_area_um2,26297.2
 nrx_head,die_area_um2,26336.4
 nrx_head,excepted_endpoints,0
 nrx_head,exceptions,2
-nrx_head,hold_slack_ns,0.002954
+nrx_head,hold_slack_ns,0.00456
 nrx_head,period_ns,0.8889
-nrx_head,power_mw,45.0518
-nrx_head,setup_slack_ns,0.019008
+nrx_head,power_mw,45.0815
+nrx_head,setup_slack_ns,0.015331
 nrx_head,synth_cells,80514
 nrx_head,timed_endpoints,32868
-nrx_head,wire_length_um,450963
+nrx_head,wire_length_um,452201
 nrx_lane,bench_tile_cycles,85656
 nrx_lane,bench_workload_cycles,480276
 nrx_lane,cell_area_um2,9101.24
