@@ -7,8 +7,8 @@
 # the middle stages took 10 ps to lanes 1 and 2 and 26 ps to the others, against 13 and 18 ps
 # estimated. Flat timing then read 146.8 ps of clk skew, with lanes 1 and 2 the earliest sinks.
 # Here each partition's clock pin gets delay buffers until its registers' arrival, the pin's
-# arrival plus the mean insertion that the partition's slow view records, is within half a
-# buffer of the latest partition's. The buffers go ahead of the trunk's last BUFx12, beside it,
+# arrival plus the mean insertion that the partition's slow view records, is within three
+# quarters of a buffer of the latest partition's. The buffers go ahead of the trunk's last BUFx12, beside it,
 # which still drives the pin: a BUFx2 put between that buffer and the pin itself (r23, first
 # try) was legalized away from the pin and added 65 ps where 20 ps were wanted. The register file's clk_ctl leaves are padded in the same way
 # toward the late end of that clock's leaves, since its 257 registers spread over 39 ps (455 to
@@ -72,7 +72,9 @@ report_partition_clocks "clock pass, routed"
 set arrivals [partition_clocks]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 dict for {name arrival} $arrivals {
-    set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5))}]
+    # A buffer goes in only for a gap of three quarters of a buffer or more: in r26 one buffer
+    # for a gap of 12.2 ps added 21.4 ps and left lane 1 9 ps after the latest partition.
+    set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.25))}]
     if {$count == 0} continue
     set pin [sta::sta_to_db_pin [get_pins $name]]
     set driver [[$pin getNet] getFirstOutput]

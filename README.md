@@ -10,26 +10,25 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 
 ![The assembled design (r14): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
-The design is **not signed off**, though its head partition is. r16 changed how the partitions' clocks are
-built: every copy of a clock gate (at most 24 registers within 30 um) is an
-ICGx5 in SLVT that drives its registers directly, and the tree is built on the
-clock net alone. That took about 48 ps off each partition's insertion delay,
-kept the registers within 29 ps of each other after the tree, halved the lane's
-hold buffers and brought the lane to 53.1% utilization. The global-route stage
-now repairs again on the new routes until setup holds. The r16c lane's
-`signoff` run is OPEN: every check passes (setup +4.7 ps at SS, hold +8.1 ps at
-FF) but routing, whose one marker, an M5 spacing at the pin of `wt_data[132]`
-beside a supply shape on the south edge, is on the pending list. The KLayout
-deck passes there, and rerouting that net made it worse, so the pin's place is
-the cause. The r16c head is signed off: `SIGNOFF PASS` (setup +19.0 ps at SS, hold
-+2.95 ps at FF, routing, DRC, LVS, IR, gate-level simulation and mutants), the
-first level to pass. Its utilization is 54.3% (`make final-check`). A study of the top on the r14
-partitions' views, with this pass's tree and ECO changes, passes `signoff`'s
-slack (shift-mode hold included, which r14 missed by 36.8 ps), clocks, routing,
-electrical, static IR drop and LVS checks; its DRC was stopped unfinished. No top has
-been built on the r16 partitions, so flat timing has not been read on them.
-Every miss is listed in `signoff/pending`. The RTL is frozen (see the
-implementation plan).
+The design is **not signed off**. The partitions were rebuilt in this pass
+(runs/ records r20 to r24): the lane's south pins now keep 0.1 um off the M5
+strap pairs (the r16c lane's one router marker was a pin wire 36 nm from a VSS
+strap), each SRAM's clock lands at the registers' mean plus 10 ps instead of
+35 to 43 ps after it, each lane engine keeps three registered copies of its
+channel to select the pointwise scale and shift (the r20 lane missed setup by
+25.6 ps behind the single select), and the ECO extracts each pass's database in
+a session of its own, so that it routes only the nets that it touched. The r24
+lane and the r20 head were signed off again with `signoff run` (see the table
+below and `runs/signoff.csv`). The top has not been signed off on them: a study
+of the top on the r16c partitions (r21, r23) met flat setup and hold in both
+modes at SS, TT and FF, and missed the 100 ps skew with 117.3 ps after a new
+clock pass in the top's ECO that balances the partitions' clock pins on
+extracted wires (146.8 ps before it). The top's tree now also gives each
+register far from its leaf buffer a buffer of its own. A top on the r24 lane
+and the r20 head was started and did not finish in this pass. Every miss is
+listed in `signoff/pending`. The RTL is frozen (see the implementation plan)
+but for the lane's select copies, which the freeze allows for a path that the
+extracted report shows failing.
 
 ## Targets and results
 
