@@ -149,3 +149,59 @@ selecting one slice of the scale and shift (scale[7:0], scale[15:8], shift),
 marked keep so that synthesis does not merge them (52 lines name them in the
 netlist). The bench at the top runs the same tile (85,656 cycles) and workload
 (480,280 cycles), by ``signoff run --only lock,design,bench`` on the lane.
+
+From the lane's stages (estimated wires up to global routing, extracted after)::
+
+    [INFO FLW-0027] 7140 registers from 253.8 to 279.3 ps, mean 264.6 ps, after 80 delay buffers
+    [INFO FLW-0024] u_bank/g_sram\[0\].u_sram/u_ram clock at 275.5 ps against a target of 274.6 ps (25 nets tried)
+    wns_ps 13.9 (placement), 6.7 (tree), 12.9 (global route)
+    [INFO FLW-0041] setup pass (func mode), routed: setup 4.4 ps (TNS 0.0), hold 22.5 ps (TNS 0.0)
+    [INFO FLW-0041] setup pass (func mode), routed again: setup 13.8 ps (TNS 0.0), hold 22.5 ps (TNS 0.0)
+    [INFO FLW-0041] hold pass (func mode), routed again: setup 13.8 ps (TNS 0.0), hold 9.0 ps (TNS 0.0)
+    [INFO FLW-0041] shift pass (shift mode), routed again: setup 3526.6 ps (TNS 0.0), hold 9.0 ps (TNS 0.0)
+    [INFO FLW-0048] 0 nets in router violations after the ECO
+
+Every ECO pass routed only its touched nets. The hold pass met three pins
+without an access point (``FLW-0045``) and routed their nets again, one
+detailed-routing round each. The slow view puts the registers and SRAMs 207.0
+to 250.6 ps behind the pin (r16c: 205.6 to 258.2 ps). ``make final-check``
+passes every target: utilization 52.6%, 1.9% SLVT.
+
+r20 head
+--------
+
+The head was rebuilt with the same partition flow (pins and SRAM clocks; its
+pins are on M4 on the east and west edges, away from the M5 straps). Its hold
+pass put 156 hold buffers at the weight SRAMs' pins, and the incremental global
+route stopped on congestion (``GRT-0116``) in the touched-net try and in the
+all-net try. The ECO's incremental global route now allows congestion, as the
+global-route stage's repair rounds do, and the run was repeated from the ECO::
+
+    [INFO FLW-0041] hold pass (func mode), routed: setup 14.0 ps (TNS 0.0), hold 1.7 ps (TNS 0.0)
+    [INFO FLW-0042] hold pass (func mode): 4660 cells not locked around the placer, 606 nets touched
+    [INFO FLW-0041] hold pass (func mode), routed again: setup 14.1 ps (TNS 0.0), hold 3.0 ps (TNS 0.0)
+    [INFO FLW-0048] 0 nets in router violations after the ECO
+
+``signoff run signoff/nrx_head.toml --record``: SIGNOFF PASS, 28 checks passed,
+setup +15.3 ps at SS and hold +4.56 ps at FF (``runs/excerpts/r20_head_signoff.txt``).
+The slow view puts its registers and SRAMs 210.9 to 253.6 ps behind the pin
+(r16c: 210.0 to 268.7 ps). ``make final-check``: utilization 54.3%, 1.6% SLVT.
+
+r26: the top on the r24 lane and the r20 head (commit f6c935f, unfinished)
+-----------------------------------------------------------------------------
+
+``make top`` in a checkout of its own with the partitions' products held, 8
+threads. It had reached the ECO's hold pass when this pass ended, so it has no
+final database, no flat timing and no sign-off. From its logs::
+
+    [INFO FLW-0058] u_reset_sync/u_sync/first$_DFF_P_, far from its leaf buffer: 517.2 ps, now 474.9 ps against a mean of 491.6 ps (14 nets tried)
+    [INFO FLW-0052] clock pass, routed: u_head/clk registers at 437.0 ps (pin at 207.9 ps)
+    [INFO FLW-0052] clock pass, routed: u_lane1/clk registers at 424.8 ps (pin at 201.2 ps)
+    [INFO FLW-0053] u_lane1/clk: 1 delay buffers for 12.2 ps behind the latest partition
+    [INFO FLW-0052] clock pass, routed again: u_lane1/clk registers at 446.2 ps (pin at 222.6 ps)
+    [INFO FLW-0041] setup pass (func mode), routed again: setup 54.8 ps (TNS 0.0), hold 25.7 ps (TNS 0.0)
+
+The partitions' register arrivals spread over 12.2 ps before the clock pass and
+19.1 ps after it: one buffer for a 12.2 ps gap added 21.4 ps. The pass now pads
+only gaps of three quarters of a buffer (15 ps) or more; that change has not
+been run.

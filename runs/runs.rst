@@ -440,6 +440,40 @@ router's violation count.
      - 0
      - not read
      - not read
+   * - r20
+     - nrx_head
+     - as r20 lane; ECO from ee25b5a (incremental global route allows congestion)
+     - GDS, ``signoff`` PASS
+     - +17.8 (placement), +10.1 (tree), +14.3 (global route), +14.0 (routed), +15.3 (``signoff``)
+     - 0
+     - +4.56 FF (``signoff``)
+     - 0
+     - 0 (route and ECO)
+     - 12,492 (54.3%)
+     - 80,514 (synthesis)
+   * - r24
+     - nrx_lane
+     - as r20 lane, with three registered copies of each engine's channel select (commit 7060111)
+     - GDS, ``signoff``
+     - +13.9 (placement), +6.7 (tree), +12.9 (global route), +4.4 (routed), +13.8 (ECO), LANE_SETUP
+     - 0
+     - LANE_HOLD
+     - 0
+     - 0 (route and ECO)
+     - 9,116 (52.6%)
+     - not read
+   * - r26
+     - slough_nrx
+     - the top's flow of f6c935f (far registers, ECO clock pass) on the r24 lane and the r20 head
+     - unfinished (ECO when the pass ended)
+     - +33.0 (routed), +54.8 (ECO setup pass)
+     - 0
+     - +6.3 FF (routed, hold pass)
+     - 0
+     - not read
+     - not read
+     - not read
+
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
 (partitions through routing and GDS), r09 (the top's clock tree and global

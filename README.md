@@ -43,15 +43,19 @@ on views written before routing.
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
 | clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -18.2 ps (flow report at SS, r15; -31.3 ps in r14a) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
 | clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS); head +19.0 ps (`signoff`, SS); top +56.3 ps (flow report, study on the r14 views; `signoff` slack passes) | r16c (flow of 6136d45), r16t |
+| clock, setup | 888.9 ps | lane LANE_SETUP; head +15.3 ps (`signoff`, SS) | r24 lane (commit 7060111), r20 head (ECO of ee25b5a) |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
 | hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +5.4 ps (FF, flow report) | r14b, r15 |
 | hold | no negative slack | lane +8.1 ps (`signoff`, FF); head +2.95 ps (`signoff`, FF); top passes in both modes at SS, TT and FF (`signoff`, study on the r14 views) | r16c, r16t |
+| hold | no negative slack | lane LANE_HOLD; head +4.56 ps (`signoff`, FF) | r24, r20 |
 | flat timing, functional | setup and hold met | setup +7.0 ps, hold +0.6 ps at SS (TT and FF not read in this pass); shift-mode hold -59.7 ps at SS | r14, `make flat-timing` |
+| flat timing | setup and hold met, both modes | setup +5.5 ps, hold +24.3 ps at SS, +15.3 ps at TT, +3.9 ps at FF, both modes (study of the top on the r16c partitions) | r23, `make flat-timing` |
 | routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
 | clock pin slew at TT | at most 60 ps | head passes (70.4 ps in r12, 176.8 ps in r11) | r14b |
 | clock pin slew at TT | at most 60 ps | lane passes; top study passes (88.7 ps in r14) | r16c, r16t |
 | routing | no router violation | lane 0, head 0, top 0 (13 in r11) | r14 |
 | routing, DRC, LVS | no violation | lane: one router marker (M5 spacing at the pin of `wt_data[132]`), DRC and LVS pass; top study: routing and LVS pass | r16c, r16t |
+| routing, DRC, LVS | no violation | lane: LANE_ROUTING; head: routing, DRC and LVS pass (`signoff`) | r24, r20 |
 | global routing overflow | none | lane 0, head 0, top 0 | r14 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
@@ -62,13 +66,17 @@ on views written before routing.
 | cells, head | about 18,000 | 80,514 synthesized, 72,078 logic cells after routing | r11 |
 | utilization, lane / head | 52% / 54% | 58.6% (global route) / 56.8% (final): hold buffers at the scan inputs | r14a, r14b |
 | utilization, lane / head | 52% / 54% | lane 53.1%, head 54.3% (final, both pass) | r16c, `make final-check` |
+| utilization, lane / head | 52% / 54% | lane 52.6%, head 54.3% (final, both pass) | r24, r20, `make final-check` |
 | SLVT share | at most 25% | lane 2.7%, head 1.5%, top 0.7% after routing | r11 |
 | outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r11 |
 | channels | at most 12 um | 10.368 um, all four | r11 |
 | insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 516.8 ps; `clk_ctl` 574.7 ps (SS) | r14 (flow of 292d367), `make flat-timing` |
+| insertion delay | 595 ps (714 ps on `clk_ctl`) | flat 481.5 ps; `clk_ctl` 496.7 ps (SS, study of the top on the r16c partitions) | r23, `make flat-timing` |
 | skew | 100 ps | flat 122.5 ps (`clk_ctl` 121.8 ps), SS; 218.1 ps in r11 | r14, `make flat-timing` |
+| skew | 100 ps | flat 117.3 ps (146.8 ps before the top's ECO clock pass, r21); `clk_ctl` 89.4 ps passes (SS, study of the top on the r16c partitions) | r23, `make flat-timing` |
 | register arrival inside a partition | within the plan's 270 to 320 ps | lane 306.3 to 331.7 ps, head 278.1 to 310.0 ps after the pin (after the tree, estimated wires) | r14a, r14b |
 | register arrival inside a partition | within the plan's 270 to 320 ps | lane 255.9 to 284.6 ps, head 252.5 to 280.1 ps after the pin (after the tree, estimated wires): a narrower spread, but earlier than the plan's window | r16c |
+| register arrival inside a partition | a window at most 60 ps wide, derates included (restated in the plan) | flat, r16c partitions: lanes 71.3 ps, head 82.8 ps wide, the SRAMs the latest sinks (r21); slow views of r24 and r20, registers and SRAMs: lane 207.0 to 250.6 ps, head 210.9 to 253.6 ps behind the pin (r16c: 205.6 to 258.2 and 210.0 to 268.7 ps) | r21, r24, r20 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.1% branches | CI |
 | static IR drop | 2.0% top, 1.0% partitions | top 2.60%, lane 0.64%, head 0.43% (est., typical-only SRAM power) | r11 |
 | static IR drop | 2.0% top, 1.0% partitions | top 0.44% VDD, 0.43% VSS (study on the r14 views); lane passes `signoff` (est., typical-only SRAM power) | r16t, r16c |
