@@ -39,10 +39,12 @@ fi
 endef
 
 # TOOLS
-# Tool versions and the ORFS scripts and platform stand under every synthesis stamp.
+# Tool versions and the ORFS scripts and platform stand under every synthesis stamp. Its
+# temporary file carries the shell's process id, so that two makes of different levels in one
+# checkout do not race on it.
 STAMP_TOOLS := $(BUILD)/stamps/tools
 $(STAMP_TOOLS): FORCE
 	@mkdir -p $(@D)
 	@(openroad -version && yosys -V && klayout -v && cd $(FLOW_HOME) && \
-	    find Makefile scripts util platforms/asap7 -type f | LC_ALL=C sort | xargs md5sum) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	    find Makefile scripts util platforms/asap7 -type f | LC_ALL=C sort | xargs md5sum) > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
