@@ -454,10 +454,10 @@ router's violation count.
    * - r24
      - nrx_lane
      - as r20 lane, with three registered copies of each engine's channel select (commit 7060111)
-     - GDS, ``signoff``
-     - +13.9 (placement), +6.7 (tree), +12.9 (global route), +4.4 (routed), +13.8 (ECO), LANE_SETUP
+     - GDS; ``signoff`` failed only on a pending row that no longer failed (removed), and its second run did not finish
+     - +13.9 (placement), +6.7 (tree), +12.9 (global route), +4.4 (routed), +13.8 (ECO), +5.3 (final report)
      - 0
-     - LANE_HOLD
+     - +9.0 FF (ECO and final report)
      - 0
      - 0 (route and ECO)
      - 9,116 (52.6%)
@@ -465,13 +465,35 @@ router's violation count.
    * - r26
      - slough_nrx
      - the top's flow of f6c935f (far registers, ECO clock pass) on the r24 lane and the r20 head
-     - unfinished (ECO when the pass ended)
+     - unfinished (ECO when the pass ended; its databases did not survive the change of machine)
      - +33.0 (routed), +54.8 (ECO setup pass)
      - 0
      - +6.3 FF (routed, hold pass)
      - 0
      - not read
      - not read
+     - not read
+   * - r27
+     - nrx_head
+     - the r20 head rebuilt from commit d6a603e on a new machine
+     - GDS, ``signoff`` PASS
+     - as r20 at every stage; +15.3 (``signoff``)
+     - 0
+     - +4.56 FF (``signoff``)
+     - 0
+     - 0 (route and ECO)
+     - as r20
+     - 80,514 (synthesis)
+   * - r27
+     - nrx_lane
+     - the r24 lane rebuilt from commit d6a603e on a new machine
+     - GDS and views; its products were removed by a stamp fault a minute into its ``signoff`` run, which was stopped
+     - as r24 at every stage; +5.3 (final report)
+     - 0
+     - +9.0 FF (final report)
+     - 0
+     - 0 (route and ECO)
+     - as r24
      - not read
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
@@ -480,7 +502,9 @@ r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
 routing), r10 (first full sign-off runs of the partitions), r11 (the head as a west
 column and the first routed top, with sign-off at every level), r12 (clock gate copies, the
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
-and r15), r16 (gates drive their registers, repair rounds and the ECO's routing). r06 is the same flow on the RTL with the
+and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
+(pins off the straps, SRAM clocks, the lane's select copies and the top's clock
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

@@ -17,15 +17,20 @@ strap), each SRAM's clock lands at the registers' mean plus 10 ps instead of
 35 to 43 ps after it, each lane engine keeps three registered copies of its
 channel to select the pointwise scale and shift (the r20 lane missed setup by
 25.6 ps behind the single select), and the ECO extracts each pass's database in
-a session of its own, so that it routes only the nets that it touched. The r24
-lane and the r20 head were signed off again with `signoff run` (see the table
-below and `runs/signoff.csv`). The top has not been signed off on them: a study
+a session of its own, so that it routes only the nets that it touched. The r20
+head was signed off with `signoff run` (see the table below and
+`runs/signoff.csv`). The r24 lane's sign-off run failed only on a pending row
+that no longer failed, and its second run did not finish. Both partitions were
+then rebuilt from the repository on a new machine (r27) and came out figure for
+figure as r24 and r20; the rebuilt head was signed off again, and the rebuilt
+lane's products were removed by a stamp fault, since mended, before its
+sign-off run ended (runs/ record r27). The top has not been signed off on them: a study
 of the top on the r16c partitions (r21, r23) met flat setup and hold in both
 modes at SS, TT and FF, and missed the 100 ps skew with 117.3 ps after a new
 clock pass in the top's ECO that balances the partitions' clock pins on
 extracted wires (146.8 ps before it). The top's tree now also gives each
 register far from its leaf buffer a buffer of its own. A top on the r24 lane
-and the r20 head was started and did not finish in this pass. Every miss is
+and the r20 head (r26) was started and did not finish. Every miss is
 listed in `signoff/pending`. The RTL is frozen (see the implementation plan)
 but for the lane's select copies, which the freeze allows for a path that the
 extracted report shows failing.
@@ -43,11 +48,11 @@ on views written before routing.
 | clock, setup | 888.9 ps | lane -37.9 ps (62 endpoints), head -31.8 ps (22 endpoints); top -18.3 ps (flow report); flat -37.9 ps | r11 (commit 1a814be) |
 | clock, setup | 888.9 ps | head +10.8 ps (`signoff`); lane -18.2 ps (flow report at SS, r15; -31.3 ps in r14a) | r14b, r14a, r15 (flow of 292d367; r15 0957fe8) |
 | clock, setup | 888.9 ps | lane +4.7 ps (`signoff`, SS); head +19.0 ps (`signoff`, SS); top +56.3 ps (flow report, study on the r14 views; `signoff` slack passes) | r16c (flow of 6136d45), r16t |
-| clock, setup | 888.9 ps | lane LANE_SETUP; head +15.3 ps (`signoff`, SS) | r24 lane (commit 7060111), r20 head (ECO of ee25b5a) |
+| clock, setup | 888.9 ps | lane +5.3 ps (flow's final report, SS; +13.8 ps in the ECO), not signed off; head +15.3 ps (`signoff`, SS) | r24 lane (commit 7060111) and its rebuild r27, r20 head (ECO of ee25b5a) |
 | hold | no negative slack | lane +2.9 ps (FF), head -4.4 ps (FF, 2 endpoints), top +5.3 ps (FF, flow report); flat func -4.5 ps (FF), shift -33.9 ps (SS, 2 endpoints) | r11 (commit 1a814be) |
 | hold | no negative slack | head -1.25 ps (FF, 1 of 16,007 endpoints, `signoff`); lane +5.4 ps (FF, flow report) | r14b, r15 |
 | hold | no negative slack | lane +8.1 ps (`signoff`, FF); head +2.95 ps (`signoff`, FF); top passes in both modes at SS, TT and FF (`signoff`, study on the r14 views) | r16c, r16t |
-| hold | no negative slack | lane LANE_HOLD; head +4.56 ps (`signoff`, FF) | r24, r20 |
+| hold | no negative slack | lane +9.0 ps (flow's final report, FF), not signed off; head +4.56 ps (`signoff`, FF) | r24 and r27, r20 |
 | flat timing, functional | setup and hold met | setup +7.0 ps, hold +0.6 ps at SS (TT and FF not read in this pass); shift-mode hold -59.7 ps at SS | r14, `make flat-timing` |
 | flat timing | setup and hold met, both modes | setup +5.5 ps, hold +24.3 ps at SS, +15.3 ps at TT, +3.9 ps at FF, both modes (study of the top on the r16c partitions) | r23, `make flat-timing` |
 | routing, DRC, LVS | no violation | head: no router marker, DRC and LVS pass; lane: no router marker (not signed off) | r14b, r14a |
@@ -55,7 +60,7 @@ on views written before routing.
 | clock pin slew at TT | at most 60 ps | lane passes; top study passes (88.7 ps in r14) | r16c, r16t |
 | routing | no router violation | lane 0, head 0, top 0 (13 in r11) | r14 |
 | routing, DRC, LVS | no violation | lane: one router marker (M5 spacing at the pin of `wt_data[132]`), DRC and LVS pass; top study: routing and LVS pass | r16c, r16t |
-| routing, DRC, LVS | no violation | lane: LANE_ROUTING; head: routing, DRC and LVS pass (`signoff`) | r24, r20 |
+| routing, DRC, LVS | no violation | lane: 0 nets in router violations after the ECO (flow), DRC and LVS not judged; head: routing, DRC and LVS pass (`signoff`) | r24 and r27, r20 |
 | global routing overflow | none | lane 0, head 0, top 0 | r14 |
 | tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
