@@ -82,7 +82,8 @@ $(call stage,$(1),6_1_cts.odb,5_3_detail.odb,$(firstword $(wildcard flow/$(1)/ct
 $(call stage,$(1),6_2_grt.odb,6_1_cts.odb,flow/global_route.tcl,NRX_CORNERS="SS FF",6_2_grt,constraints/$(1)_func.sdc)
 $(call stage,$(1),6_3_route.odb,6_2_grt.odb,flow/detail_route.tcl,,6_3_route,constraints/$(1)_func.sdc)
 $(call stage,$(1),6_4_eco.odb,6_3_route.odb,flow/eco.tcl,NRX_CORNERS="SS FF",6_4_eco,flow/eco_clock.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
-$(call stage,$(1),6_5_fix.odb,6_4_eco.odb,flow/route_fix.tcl,,6_5_fix)
+# The top's own repair runs the shared one first, and keeps its log as 6_5_fix.log.
+$(call stage,$(1),6_5_fix.odb,6_4_eco.odb,$(firstword $(wildcard flow/$(1)/route_fix.tcl) flow/route_fix.tcl),,$(if $(wildcard flow/$(1)/route_fix.tcl),6_5_grid,6_5_fix),$(if $(wildcard flow/$(1)/route_fix.tcl),flow/route_fix.tcl))
 $(call stage,$(1),6_final.odb,6_5_fix.odb,flow/finish.tcl,,6_final)
 
 $(call stamp,$(BUILD)/$(1)/stamps/6_final_slow.txt,$(BUILD)/$(1)/reports/6_final_slow.txt,flow/final_report.tcl constraints/$(1)_func.sdc $(STAGE_SCRIPTS),NRX_CORNER=FF NRX_CORNER=SS,$(BUILD)/$(1)/stamps/6_final.odb)
