@@ -49,8 +49,10 @@ can catch.
      - serious
      - Static input ``lane_index``, tied per instance. The window fetch zeroes
        columns beyond the tile, and the crossbar never wraps halo traffic.
-     - bench runs ``edges`` and ``powerup`` (random start state); gate-level
-       runs from random starts (not run yet)
+     - bench runs ``edges`` and ``powerup`` (random start state); on the
+       netlists, sign-off's gatesim check (the bench from three random starts
+       and from all ones, passed at the lane in r28 and at the head in r27) and
+       the latency bench's stalls run from a random start state
    * - R4
      - Embedding and LLR need 1,664 weight bits every 4 cycles, and the weight
        SRAM gives 512. The overlap phase then takes 21,840 cycles and a tile at

@@ -495,6 +495,39 @@ router's violation count.
      - 0 (route and ECO)
      - as r24
      - not read
+   * - r28
+     - nrx_lane
+     - the r27 lane rebuilt from synthesis (checkouts of 2c510dd and 1733e2f, the same flow files), restarted at the ECO in a new session
+     - GDS and views, ``signoff`` PASS
+     - as r24 at every stage; +5.3 (``signoff``)
+     - 0
+     - +8.97 FF (``signoff``)
+     - 0
+     - 0 (route and ECO)
+     - 9,116 (52.6%)
+     - 59,941 (synthesis)
+   * - r28
+     - slough_nrx
+     - the top's flow of 1733e2f (the ECO clock pass's 15 ps threshold) on the r28 lane and the r27 head
+     - GDS; ``signoff`` FAIL on DRC alone (V7.AUX.1, 7 cuts of one grid via array at the south pin zone); flat timing fails on skew (142.9 ps) and the head's window
+     - +1.1 (tree), +16.7 (global route), +33.0 (routed), +54.8 (ECO setup pass), +49.5 (``signoff``); flat +17.5
+     - 0
+     - +6.35 FF (``signoff``); flat +4.4 SS, +3.2 FF
+     - 0
+     - 0 (route and ECO)
+     - 1,240 (top's own cells)
+     - 5,291 (synthesis)
+   * - r29
+     - slough_nrx
+     - study on the r28 route: the ECO clock pass pads the partition pins up to the mean of the top's own registers (4 threads, stopped after the clock pass)
+     - clock pass, flat timing at SS
+     - +36.0 (clock pass); flat +17.3
+     - 0
+     - flat +22.0 SS
+     - 0
+     - 0 (clock pass)
+     - not read
+     - not read
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
@@ -504,7 +537,7 @@ column and the first routed top, with sign-off at every level), r12 (clock gate 
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
 and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
 (pins off the straps, SRAM clocks, the lane's select copies and the top's clock
-pass, r20 to r26), r27 (the partitions rebuilt on a new machine). r06 is the same flow on the RTL with the
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).
