@@ -41,13 +41,14 @@ latency: $(BUILD)/latency/obj/latency_sim
 	grep -q '^LATENCY PASS' $(BUILD)/latency/stalls.log
 
 # WHITE-BOX CHECKS
-# The bench's checks on registers inside the lanes, which sign-off's bench may not reach, built
-# with WHITE_BOX. The fault target applies the two mutants that survive the top's mutant run to a
-# copy of the RTL and must see each check fail in the run that exposes it.
+# The bench's checks on registers inside the head and the lanes, which sign-off's bench may not
+# reach, built with WHITE_BOX. The fault target applies each mutant that survived a mutant run of
+# the top or a partition to a copy of the RTL, and must see the bench fail in the run that exposes
+# it: by a white-box check, or by a check at the ports where a port shows the mutant.
 WHITE_BOX_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	+define+WHITE_BOX --top-module nrx_tb -j 2
-WHITE_BOX_RUNS = registers saturate
-WHITE_BOX_MUTANTS = m1:saturate m2:registers
+WHITE_BOX_RUNS = registers saturate edges
+WHITE_BOX_MUTANTS = m1:saturate m2:registers m3:edges
 
 white-box:
 	@rm -rf $(BUILD)/white_box/rtl && mkdir -p $(BUILD)/white_box
@@ -69,6 +70,6 @@ white-box-fault:
 	        $$work/rtl/lane/*.v $$work/rtl/top/*.v) $(SIM_MODELS) tb/nrx_tb.sv > $$work/build.log 2>&1 || exit 1; \
 	    $$work/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.8889 > $$work/$$run.log 2>&1; \
 	    grep -m1 '^BENCH FAIL' $$work/$$run.log || { echo "white-box-fault: $$mutant not caught in $$run"; exit 1; }; \
-	done; echo "white-box-fault: both mutants caught"
+	done; echo "white-box-fault: all $(words $(WHITE_BOX_MUTANTS)) mutants caught"
 
 verify: model-check cases-check bench latency white-box

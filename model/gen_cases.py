@@ -352,16 +352,21 @@ def edges(lines):
     config = {"dilation": 0xFFFFFFFF, "qshift": 7 | (7 << 8)}
     tile, columns = edge_tile(rng)
 
-    def zero_embedding_bias(site, layer_index, params):
+    # No calibrated set gives the even LLRs' requantizer Booth digit -2 in digit 2 (scale bits 5:3 =
+    # 100), so LLR 0 is given such a scale here, which changes it by 32 at most.
+    def override(site, layer_index, params):
         if site == "embed":
             params[0] = 0
+        if site == "llr":
+            params[1, 0] = (params[1, 0] & ~0x38) | 0x20
 
-    w, _ = build_weights(rng, [tile], config, zero_embedding_bias)
+    w, _ = build_weights(rng, [tile], config, override)
     srams = nrx.encode_weights(w)
     coverage = Coverage()
     results = run_case(srams, config, [tile], coverage)
     write_case("edges", srams, config, [tile], results)
     coverage.report("edges (non-zero columns %s)" % ",".join(str(f) for f in columns), lines)
+    check((w["llr"][1, 0] >> 3) & 7 == 4, "edges misses Booth digit -2 in digit 2 of LLR 0's scale")
 
 
 SATURATING_MODES = ("max31", "min31", "edge_high", "edge_low", "shift0", "scale_max")
