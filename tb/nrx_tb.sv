@@ -357,6 +357,7 @@ module nrx_tb;
   integer first_beat_cycle [0:7];
   integer beat_cycle = 0;                 // clk edge that took the last beat
   reg ready_last = 1'b0;
+  reg ready_before [0:1023];              // s_axis_tready in the cycle that ends at each recent clk edge
 
   always @(negedge clk) begin
     if (src_fire) begin
@@ -374,6 +375,7 @@ module nrx_tb;
     if (s_axis_tready === 1'b1 && ready_last)
       fail("s_axis_tready high in two cycles in a row");
     ready_last = s_axis_tready === 1'b1;
+    ready_before[(cycle + 1) % 1024] = ready_last;
     src_fire = s_axis_tvalid && s_axis_tready === 1'b1;
   end
 
@@ -1029,7 +1031,12 @@ module nrx_tb;
     write_ok(ADDR_CTRL, 32'h1);
     wait_source(BEATS);
 
-    // commits around single-beat tiles (tlast early) with the engine enabled
+    // Commits around single-beat tiles (tlast early) with the engine enabled. The head sees a commit
+    // two clk cycles after the clk_ctl edge that takes it and decides it in that cycle, and
+    // s_axis_tready for a first beat stays low in the next one. Enable is cleared and set again
+    // first, so that tready alternates in the phase that would have it high in that cycle.
+    write_ok(ADDR_CTRL, 32'h0);
+    write_ok(ADDR_CTRL, 32'h1);
     for (int o = -6; o <= 6; o++) begin
       stage_spare_row();
       to_after_edge();
@@ -1048,6 +1055,9 @@ module nrx_tb;
         join
       if (resp !== SLVERR)
         fail($sformatf("commit at offset %0d from a first beat with the engine enabled answered %b", o, resp));
+      if (ready_before[(edge_cycle[first_b % 1024] + 4) % 1024])
+        fail($sformatf("s_axis_tready high for a first beat at cycle %0d, a commit was decided in the cycle before",
+                       edge_cycle[first_b % 1024] + 4));
       wait_source(BEATS);
     end
     expect_reg(ADDR_STATUS, TLAST_EARLY, ~BUSY);
