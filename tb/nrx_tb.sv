@@ -1636,6 +1636,19 @@ module nrx_tb;
     wait_cycles(8);
     expect_reg(ADDR_STATUS, TILE_DONE, 32'hFFFF_FFFF);
     expect_reg(ADDR_TILES, 32'd1, 32'hFFFF_FFFF);
+    write_ok(ADDR_STATUS, TILE_DONE);
+
+    // A tile ended early after the engine is disabled. The next tile's first beat is offered at
+    // once and waits for enable.
+    start_source(3 * BEATS - 100, 3 * BEATS + 1);
+    wait_source(3 * BEATS - 90);
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_source(3 * BEATS);
+    wait_cycles(200);
+    if (src_pos != 3 * BEATS)
+      fail("first beat of a tile taken with the engine disabled, after a tile that ended early");
+    expect_reg(ADDR_STATUS, TLAST_EARLY, TLAST_EARLY | TLAST_MISSING | TILE_DONE);
+    write_ok(ADDR_STATUS, TLAST_EARLY);
   endtask
 
   // TEST: REGISTERS
