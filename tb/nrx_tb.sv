@@ -266,8 +266,8 @@ module nrx_tb;
 
 `ifdef WHITE_BOX
   // LANE REGISTERS
-  // These checks read registers inside the lanes. The sign-off bench must stay at the ports, so
-  // they are built only with WHITE_BOX defined.
+  // These checks read registers inside the lanes and the head. The sign-off bench must stay at the
+  // ports, so they are built only with WHITE_BOX defined.
   localparam integer SLOT_BYTES = 64;     // 4 word slots of 16 bytes at PW_MACS = 12
 
   wire [8*SLOT_BYTES-1:0] slot_bytes [0:3];
@@ -310,6 +310,25 @@ module nrx_tb;
     if (weight_valid_armed && lane_weight_valid_q !== weight_valid_expected)
       fail($sformatf("wt_valid_q of lanes 3 to 0 is %b, expected %b (lane reset_n %b)", lane_weight_valid_q,
                      weight_valid_expected, lane_reset_n));
+
+  // HEAD WEIGHT REGISTERS
+  // The embedding and LLR sets change only at an edge inside a weight copy. The check starts after
+  // the first edge in the head's reset, at which a random start state may still load a row.
+  wire [2743:0] head_sets = {dut.u_head.u_weights.embed_weights, dut.u_head.u_weights.embed_params,
+                             dut.u_head.u_weights.llr_weights, dut.u_head.u_weights.llr_params};
+  reg [2743:0] head_sets_held = '0;
+  reg copy_running_before = 1'b0;
+  reg head_reset_before = 1'b0;
+  reg head_sets_armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (head_sets_armed && !copy_running_before && head_sets !== head_sets_held)
+      fail("head embedding or LLR sets changed outside a weight copy");
+    head_sets_held = head_sets;
+    copy_running_before = dut.u_head.u_weights.copy_running;
+    head_sets_armed = head_sets_armed || head_reset_before;
+    head_reset_before = !dut.u_head.rst_n;
+  end
 `endif
 
   // CLK_CTL AND AXI4-LITE OUTPUT MONITOR
