@@ -311,6 +311,66 @@ module nrx_tb;
       fail($sformatf("wt_valid_q of lanes 3 to 0 is %b, expected %b (lane reset_n %b)", lane_weight_valid_q,
                      weight_valid_expected, lane_reset_n));
 
+  // Bank SRAMs: each is enabled exactly in the cycles in which the bank serves an access at it, a
+  // bank port request, a fetch read or the lane's own write. Word w of buffer b lies in SRAM
+  // 2b + w mod 2.
+  wire [3:0] bank_enabled [0:3];
+  wire [3:0] bank_served [0:3];
+
+  function automatic [3:0] served(input port_valid, input [9:0] port_addr, input x_accept, input [1:0] x_sram,
+                                   input y_accept, input [1:0] y_sram, input write_accept,
+                                   input [1:0] write_sram);
+    served = 4'd0;
+    if (port_valid)
+      served[{port_addr[9], port_addr[0]}] = 1'b1;
+    if (x_accept)
+      served[x_sram] = 1'b1;
+    if (y_accept)
+      served[y_sram] = 1'b1;
+    if (write_accept)
+      served[write_sram] = 1'b1;
+  endfunction
+
+  assign bank_enabled[0] = {dut.u_lane0.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane0.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane0.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane0.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+  assign bank_enabled[1] = {dut.u_lane1.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane1.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane1.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane1.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+  assign bank_enabled[2] = {dut.u_lane2.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane2.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane2.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane2.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+  assign bank_enabled[3] = {dut.u_lane3.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane3.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane3.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane3.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+
+  assign bank_served[0] = served(dut.u_lane0.u_bank.port_valid, dut.u_lane0.u_bank.port_addr,
+                                 dut.u_lane0.u_bank.x_accept, dut.u_lane0.u_bank.x_sram,
+                                 dut.u_lane0.u_bank.y_accept, dut.u_lane0.u_bank.y_sram,
+                                 dut.u_lane0.u_bank.write_accept, dut.u_lane0.u_bank.write_sram);
+  assign bank_served[1] = served(dut.u_lane1.u_bank.port_valid, dut.u_lane1.u_bank.port_addr,
+                                 dut.u_lane1.u_bank.x_accept, dut.u_lane1.u_bank.x_sram,
+                                 dut.u_lane1.u_bank.y_accept, dut.u_lane1.u_bank.y_sram,
+                                 dut.u_lane1.u_bank.write_accept, dut.u_lane1.u_bank.write_sram);
+  assign bank_served[2] = served(dut.u_lane2.u_bank.port_valid, dut.u_lane2.u_bank.port_addr,
+                                 dut.u_lane2.u_bank.x_accept, dut.u_lane2.u_bank.x_sram,
+                                 dut.u_lane2.u_bank.y_accept, dut.u_lane2.u_bank.y_sram,
+                                 dut.u_lane2.u_bank.write_accept, dut.u_lane2.u_bank.write_sram);
+  assign bank_served[3] = served(dut.u_lane3.u_bank.port_valid, dut.u_lane3.u_bank.port_addr,
+                                 dut.u_lane3.u_bank.x_accept, dut.u_lane3.u_bank.x_sram,
+                                 dut.u_lane3.u_bank.y_accept, dut.u_lane3.u_bank.y_sram,
+                                 dut.u_lane3.u_bank.write_accept, dut.u_lane3.u_bank.write_sram);
+
+  always @(negedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      if (cycle > 0 && bank_enabled[lane] !== bank_served[lane])
+        fail($sformatf("lane %0d: bank SRAM enables %b in a cycle that serves accesses at %b", lane,
+                       bank_enabled[lane], bank_served[lane]));
+
   // HEAD WEIGHT REGISTERS
   // The embedding and LLR sets change only at an edge inside a weight copy. The check starts after
   // the first edge in the head's reset, at which a random start state may still load a row.
