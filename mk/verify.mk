@@ -48,7 +48,7 @@ latency: $(BUILD)/latency/obj/latency_sim
 WHITE_BOX_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	+define+WHITE_BOX --top-module nrx_tb -j 2
 WHITE_BOX_RUNS = registers saturate edges commit framing powerup
-WHITE_BOX_MUTANTS = m1:saturate m2:registers m3:edges m4:commit m5:framing m6:powerup m7:edges
+WHITE_BOX_MUTANTS = m1:saturate m2:registers m3:edges m4:commit m5:framing m6:powerup m7:edges m8:registers
 
 white-box:
 	@rm -rf $(BUILD)/white_box/rtl && mkdir -p $(BUILD)/white_box

@@ -311,6 +311,44 @@ module nrx_tb;
       fail($sformatf("wt_valid_q of lanes 3 to 0 is %b, expected %b (lane reset_n %b)", lane_weight_valid_q,
                      weight_valid_expected, lane_reset_n));
 
+  // Weight register: the one-hot index is zero after every edge in the lane's reset, and outside
+  // reset the register changes only at an edge that takes a valid word.
+  localparam integer WORD_BITS = 221;     // preload flag, index, one-hot index, data
+
+  wire [WORD_BITS-1:0] weight_word [0:3];
+  wire [15:0] weight_index_hot [0:3];
+
+  assign weight_word[0] = {dut.u_lane0.wt_preload_q, dut.u_lane0.wt_index_q, dut.u_lane0.wt_index_hot,
+                           dut.u_lane0.wt_data_q};
+  assign weight_word[1] = {dut.u_lane1.wt_preload_q, dut.u_lane1.wt_index_q, dut.u_lane1.wt_index_hot,
+                           dut.u_lane1.wt_data_q};
+  assign weight_word[2] = {dut.u_lane2.wt_preload_q, dut.u_lane2.wt_index_q, dut.u_lane2.wt_index_hot,
+                           dut.u_lane2.wt_data_q};
+  assign weight_word[3] = {dut.u_lane3.wt_preload_q, dut.u_lane3.wt_index_q, dut.u_lane3.wt_index_hot,
+                           dut.u_lane3.wt_data_q};
+  assign weight_index_hot[0] = dut.u_lane0.wt_index_hot;
+  assign weight_index_hot[1] = dut.u_lane1.wt_index_hot;
+  assign weight_index_hot[2] = dut.u_lane2.wt_index_hot;
+  assign weight_index_hot[3] = dut.u_lane3.wt_index_hot;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_weight_check
+    reg [WORD_BITS-1:0] held = '0;
+    reg in_reset = 1'b0;
+    reg word_valid = 1'b0;
+    reg armed = 1'b0;
+
+    always @(negedge clk) begin
+      if (armed && in_reset && weight_index_hot[lane] !== 16'd0)
+        fail($sformatf("lane %0d: one-hot weight index %h after an edge in reset", lane, weight_index_hot[lane]));
+      if (armed && !in_reset && !word_valid && weight_word[lane] !== held)
+        fail($sformatf("lane %0d: weight register changed at an edge without a valid word", lane));
+      held = weight_word[lane];
+      in_reset = !lane_reset_n[lane];
+      word_valid = lane_weight_valid[lane];
+      armed = cycle > 0;
+    end
+  end
+
   // Bank SRAMs: each is enabled exactly in the cycles in which the bank serves an access at it, a
   // bank port request, a fetch read or the lane's own write. Word w of buffer b lies in SRAM
   // 2b + w mod 2.
