@@ -12,7 +12,10 @@ V12 are the places where requests meet on one address or resource, and the
 resets, for which the interface specification left the outcome open. Each now
 has its rule there and a bench run or assertion that checks it. Rows M1 and M2
 are the mutants that survive the top's mutant run, which no test at the ports
-can catch.
+can catch. Rows M3 to M8 are the survivors of the partitions' mutant runs (the
+head's survivors 2, 21, 91 and 107, the lane's 12 and 13). M3 to M5 show at the
+ports and are now caught by the bench's own runs. M6 to M8, like M1 and M2,
+change no port and are caught by white-box checks.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +335,90 @@ can catch.
        ``wt_valid`` one cycle late), which fails run ``registers`` on the
        mutant and passes every run on the RTL. The top mutant run lists it
        as survivor 28 of the draw.
+   * - M3
+     - In the LLR requantizer of the even LLRs, the term ``~triplet[1]`` of
+       ``select_two`` in Booth digit 2 is stuck at 0. A scale whose bits 5:3
+       are 100 then loses the digit's -2, and the product is 32 times the sum
+       too large.
+     - moderate
+     - None in the RTL. The LLRs at the ports show the fault, but no case gave
+       an even LLR such a scale (only LLR 3 of the edges case and LLR 7 of the
+       update case had one, and those go through the other requantizer). The
+       case generator now gives LLR 0 of the edges case the scale 0x161
+       instead of the calibrated 0x171, which changes LLR 0 in 1,197 of the
+       case's 1,680 beats.
+     - bench run ``edges``, which fails on the mutant at the first LLR beat
+       and passes on the RTL
+   * - M4
+     - The ``commit_wait`` term of the first beat's ready is stuck at 0, so
+       with the engine enabled ``s_axis_tready`` is offered to a first beat in
+       the cycle after the head decides a commit, which the interface
+       specification forbids while a commit is pending.
+     - minor
+     - None in the RTL. The commit is refused either way, so run ``commit``
+       saw only the right answers. The head sees a commit two ``clk`` cycles
+       after the ``clk_ctl`` edge that takes WCOMMIT and decides it in that
+       cycle. The run now checks ``s_axis_tready`` low in the next cycle for
+       each of its commits around single-beat tiles. Enable is cleared and set
+       just before them, so that the alternating ready would be high in that
+       cycle if the hold were missing.
+     - bench run ``commit``, which fails on the mutant and passes on the RTL
+   * - M5
+     - ``last_q`` is inverted in ``start_next``. After a beat with
+       ``s_axis_tlast`` that ends a tile early, ``s_axis_tready`` is offered
+       for one cycle whatever CTRL.enable does, so the next tile's first beat
+       can be taken with the engine disabled.
+     - moderate
+     - None in the RTL. No run ended a tile early with the engine disabled and
+       the next beat waiting, and after a complete tile ready stays low in
+       that cycle anyway. Run ``framing`` now starts a tile, clears enable,
+       ends the tile early with ``s_axis_tlast`` and offers the next tile's
+       first beat at once, which must not be taken.
+     - bench run ``framing``, which fails on the mutant and passes on the RTL
+   * - M6
+     - ``fill_valid_2`` takes a constant 1 in place of ``fill_valid_1``
+       outside reset, so from reset until the next weight copy the first
+       embedding weight row is loaded in every cycle from the pointwise read
+       register.
+     - minor
+     - None in the RTL. The first beat waits until the copy after reset is
+       complete, and the copy loads the row again from SRAM row 128 at its own
+       edge, so the values in between are never used. After a copy the row
+       count rests at 25, which selects no row and ends no copy, so the
+       mutant changes no port. A white-box check in the testbench now catches
+       it, built only with ``WHITE_BOX`` as for M1.
+     - the testbench's head weight set check (the embedding and LLR sets
+       change only at an edge inside a weight copy), which fails run
+       ``powerup`` on the mutant and passes every run on the RTL
+   * - M7
+     - The chip enable of bank SRAM 3 (buffer B, odd words) in lane 0 is stuck
+       at 1, so the SRAM reads the lane's write row in every cycle without an
+       access.
+     - minor
+     - None in the RTL. A write still needs the write enable, which is high
+       only for a write at that SRAM, and every reader takes the SRAM's data
+       in the cycle after its own read (the window's landing registers and
+       the bank port's output register), when the word is the one it asked
+       for. Only the SRAM's power changes. A white-box check now catches the
+       mutant, built only with ``WHITE_BOX``.
+     - the testbench's bank SRAM check (each bank SRAM of every lane is
+       enabled exactly in the cycles in which the bank serves an access at
+       it), which fails run ``edges`` on the mutant and passes every run on
+       the RTL
+   * - M8
+     - The reset term of the weight register's clock gate in lane 0 is
+       inverted, so the gate is closed in reset and open in every cycle
+       outside it.
+     - minor
+     - None in the RTL. The broadcast runs without a gap from the preload to
+       ``seq_layer_stop``, so in a layer the register takes the same words. In
+       reset the one-hot index is not cleared, and outside the layers the
+       register follows the head's free-running index. Every reader
+       qualifies it with ``wt_valid_q`` or with a signal that follows from it
+       (a launch token, a depthwise go or ``act_valid``), none of which is set
+       there. Only power changes. A white-box check now catches the mutant,
+       built only with ``WHITE_BOX``.
+     - the testbench's weight register check (the one-hot index is zero after
+       every edge in the lane's reset, and outside reset the register changes
+       only at an edge that takes a valid word), which fails run
+       ``registers`` on the mutant and passes every run on the RTL

@@ -130,9 +130,12 @@ files.
 come with the machine) and runs `make test`, with four jobs side by side:
 
 - the model checks, the vector check, the latency bench, the four-state run
-  and the testbench's white-box checks on the lanes (`make white-box`, built
-  with `WHITE_BOX`; `make white-box-fault` applies the two mutants that
-  survive the top's mutant run and sees each check fail);
+  and the testbench's white-box checks on the head and the lanes
+  (`make white-box`, built with `WHITE_BOX`). `make white-box-fault`, which
+  is run by hand and not in CI, applies the eight mutants that survived the
+  mutant runs of the top and the partitions (design review rows M1 to M8)
+  and sees the bench fail on each. It builds the bench once for each mutant
+  and took 8 min 41 s with two cores (2 min 3 s for two mutants);
 - `signoff run --only lock,design,bench` at every level, with mutants and
   coverage at the top;
 - the lane's flow through detailed placement, with the stage checks and the
