@@ -348,7 +348,8 @@ change no port and are caught by white-box checks.
        instead of the calibrated 0x171, which changes LLR 0 in 1,197 of the
        case's 1,680 beats.
      - bench run ``edges``, which fails on the mutant at the first LLR beat
-       and passes on the RTL
+       and passes on the RTL. The head's mutant run now counts it as caught
+       by ``edges``.
    * - M4
      - The ``commit_wait`` term of the first beat's ready is stuck at 0, so
        with the engine enabled ``s_axis_tready`` is offered to a first beat in
@@ -362,7 +363,8 @@ change no port and are caught by white-box checks.
        each of its commits around single-beat tiles. Enable is cleared and set
        just before them, so that the alternating ready would be high in that
        cycle if the hold were missing.
-     - bench run ``commit``, which fails on the mutant and passes on the RTL
+     - bench run ``commit``, which fails on the mutant and passes on the RTL.
+       The head's mutant run now counts it as caught by ``commit``.
    * - M5
      - ``last_q`` is inverted in ``start_next``. After a beat with
        ``s_axis_tlast`` that ends a tile early, ``s_axis_tready`` is offered
@@ -374,7 +376,8 @@ change no port and are caught by white-box checks.
        that cycle anyway. Run ``framing`` now starts a tile, clears enable,
        ends the tile early with ``s_axis_tlast`` and offers the next tile's
        first beat at once, which must not be taken.
-     - bench run ``framing``, which fails on the mutant and passes on the RTL
+     - bench run ``framing``, which fails on the mutant and passes on the RTL.
+       The head's mutant run now counts it as caught by ``framing``.
    * - M6
      - ``fill_valid_2`` takes a constant 1 in place of ``fill_valid_1``
        outside reset, so from reset until the next weight copy the first
@@ -389,7 +392,8 @@ change no port and are caught by white-box checks.
        it, built only with ``WHITE_BOX`` as for M1.
      - the testbench's head weight set check (the embedding and LLR sets
        change only at an edge inside a weight copy), which fails run
-       ``powerup`` on the mutant and passes every run on the RTL
+       ``powerup`` on the mutant and passes every run on the RTL. The head's
+       mutant run still lists it as survivor 107.
    * - M7
      - The chip enable of bank SRAM 3 (buffer B, odd words) in lane 0 is stuck
        at 1, so the SRAM reads the lane's write row in every cycle without an
@@ -404,7 +408,7 @@ change no port and are caught by white-box checks.
      - the testbench's bank SRAM check (each bank SRAM of every lane is
        enabled exactly in the cycles in which the bank serves an access at
        it), which fails run ``edges`` on the mutant and passes every run on
-       the RTL
+       the RTL. The lane's mutant run still lists it as survivor 12.
    * - M8
      - The reset term of the weight register's clock gate in lane 0 is
        inverted, so the gate is closed in reset and open in every cycle
@@ -421,4 +425,5 @@ change no port and are caught by white-box checks.
      - the testbench's weight register check (the one-hot index is zero after
        every edge in the lane's reset, and outside reset the register changes
        only at an edge that takes a valid word), which fails run
-       ``registers`` on the mutant and passes every run on the RTL
+       ``registers`` on the mutant and passes every run on the RTL. The lane's
+       mutant run still lists it as survivor 13.

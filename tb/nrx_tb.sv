@@ -349,7 +349,7 @@ module nrx_tb;
     end
   end
 
-  // Bank SRAMs: each is enabled exactly in the cycles in which the bank serves an access at it, a
+  // Bank SRAMs: each is enabled exactly in the cycles in which the bank serves an access at it: a
   // bank port request, a fetch read or the lane's own write. Word w of buffer b lies in SRAM
   // 2b + w mod 2.
   wire [3:0] bank_enabled [0:3];
