@@ -266,8 +266,8 @@ module nrx_tb;
 
 `ifdef WHITE_BOX
   // LANE REGISTERS
-  // These checks read registers inside the lanes. The sign-off bench must stay at the ports, so
-  // they are built only with WHITE_BOX defined.
+  // These checks read registers inside the lanes and the head. The sign-off bench must stay at the
+  // ports, so they are built only with WHITE_BOX defined.
   localparam integer SLOT_BYTES = 64;     // 4 word slots of 16 bytes at PW_MACS = 12
 
   wire [8*SLOT_BYTES-1:0] slot_bytes [0:3];
@@ -310,6 +310,123 @@ module nrx_tb;
     if (weight_valid_armed && lane_weight_valid_q !== weight_valid_expected)
       fail($sformatf("wt_valid_q of lanes 3 to 0 is %b, expected %b (lane reset_n %b)", lane_weight_valid_q,
                      weight_valid_expected, lane_reset_n));
+
+  // Weight register: the one-hot index is zero after every edge in the lane's reset, and outside
+  // reset the register changes only at an edge that takes a valid word.
+  localparam integer WORD_BITS = 221;     // preload flag, index, one-hot index, data
+
+  wire [WORD_BITS-1:0] weight_word [0:3];
+  wire [15:0] weight_index_hot [0:3];
+
+  assign weight_word[0] = {dut.u_lane0.wt_preload_q, dut.u_lane0.wt_index_q, dut.u_lane0.wt_index_hot,
+                           dut.u_lane0.wt_data_q};
+  assign weight_word[1] = {dut.u_lane1.wt_preload_q, dut.u_lane1.wt_index_q, dut.u_lane1.wt_index_hot,
+                           dut.u_lane1.wt_data_q};
+  assign weight_word[2] = {dut.u_lane2.wt_preload_q, dut.u_lane2.wt_index_q, dut.u_lane2.wt_index_hot,
+                           dut.u_lane2.wt_data_q};
+  assign weight_word[3] = {dut.u_lane3.wt_preload_q, dut.u_lane3.wt_index_q, dut.u_lane3.wt_index_hot,
+                           dut.u_lane3.wt_data_q};
+  assign weight_index_hot[0] = dut.u_lane0.wt_index_hot;
+  assign weight_index_hot[1] = dut.u_lane1.wt_index_hot;
+  assign weight_index_hot[2] = dut.u_lane2.wt_index_hot;
+  assign weight_index_hot[3] = dut.u_lane3.wt_index_hot;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_weight_check
+    reg [WORD_BITS-1:0] held = '0;
+    reg in_reset = 1'b0;
+    reg word_valid = 1'b0;
+    reg armed = 1'b0;
+
+    always @(negedge clk) begin
+      if (armed && in_reset && weight_index_hot[lane] !== 16'd0)
+        fail($sformatf("lane %0d: one-hot weight index %h after an edge in reset", lane, weight_index_hot[lane]));
+      if (armed && !in_reset && !word_valid && weight_word[lane] !== held)
+        fail($sformatf("lane %0d: weight register changed at an edge without a valid word", lane));
+      held = weight_word[lane];
+      in_reset = !lane_reset_n[lane];
+      word_valid = lane_weight_valid[lane];
+      armed = cycle > 0;
+    end
+  end
+
+  // Bank SRAMs: each is enabled exactly in the cycles in which the bank serves an access at it: a
+  // bank port request, a fetch read or the lane's own write. Word w of buffer b lies in SRAM
+  // 2b + w mod 2.
+  wire [3:0] bank_enabled [0:3];
+  wire [3:0] bank_served [0:3];
+
+  function automatic [3:0] served(input port_valid, input [9:0] port_addr, input x_accept, input [1:0] x_sram,
+                                   input y_accept, input [1:0] y_sram, input write_accept,
+                                   input [1:0] write_sram);
+    served = 4'd0;
+    if (port_valid)
+      served[{port_addr[9], port_addr[0]}] = 1'b1;
+    if (x_accept)
+      served[x_sram] = 1'b1;
+    if (y_accept)
+      served[y_sram] = 1'b1;
+    if (write_accept)
+      served[write_sram] = 1'b1;
+  endfunction
+
+  assign bank_enabled[0] = {dut.u_lane0.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane0.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane0.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane0.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+  assign bank_enabled[1] = {dut.u_lane1.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane1.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane1.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane1.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+  assign bank_enabled[2] = {dut.u_lane2.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane2.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane2.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane2.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+  assign bank_enabled[3] = {dut.u_lane3.u_bank.g_sram[3].u_sram.u_ram.ce_in,
+                            dut.u_lane3.u_bank.g_sram[2].u_sram.u_ram.ce_in,
+                            dut.u_lane3.u_bank.g_sram[1].u_sram.u_ram.ce_in,
+                            dut.u_lane3.u_bank.g_sram[0].u_sram.u_ram.ce_in};
+
+  assign bank_served[0] = served(dut.u_lane0.u_bank.port_valid, dut.u_lane0.u_bank.port_addr,
+                                 dut.u_lane0.u_bank.x_accept, dut.u_lane0.u_bank.x_sram,
+                                 dut.u_lane0.u_bank.y_accept, dut.u_lane0.u_bank.y_sram,
+                                 dut.u_lane0.u_bank.write_accept, dut.u_lane0.u_bank.write_sram);
+  assign bank_served[1] = served(dut.u_lane1.u_bank.port_valid, dut.u_lane1.u_bank.port_addr,
+                                 dut.u_lane1.u_bank.x_accept, dut.u_lane1.u_bank.x_sram,
+                                 dut.u_lane1.u_bank.y_accept, dut.u_lane1.u_bank.y_sram,
+                                 dut.u_lane1.u_bank.write_accept, dut.u_lane1.u_bank.write_sram);
+  assign bank_served[2] = served(dut.u_lane2.u_bank.port_valid, dut.u_lane2.u_bank.port_addr,
+                                 dut.u_lane2.u_bank.x_accept, dut.u_lane2.u_bank.x_sram,
+                                 dut.u_lane2.u_bank.y_accept, dut.u_lane2.u_bank.y_sram,
+                                 dut.u_lane2.u_bank.write_accept, dut.u_lane2.u_bank.write_sram);
+  assign bank_served[3] = served(dut.u_lane3.u_bank.port_valid, dut.u_lane3.u_bank.port_addr,
+                                 dut.u_lane3.u_bank.x_accept, dut.u_lane3.u_bank.x_sram,
+                                 dut.u_lane3.u_bank.y_accept, dut.u_lane3.u_bank.y_sram,
+                                 dut.u_lane3.u_bank.write_accept, dut.u_lane3.u_bank.write_sram);
+
+  always @(negedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      if (cycle > 0 && bank_enabled[lane] !== bank_served[lane])
+        fail($sformatf("lane %0d: bank SRAM enables %b in a cycle that serves accesses at %b", lane,
+                       bank_enabled[lane], bank_served[lane]));
+
+  // HEAD WEIGHT REGISTERS
+  // The embedding and LLR sets change only at an edge inside a weight copy. The check starts after
+  // the first edge in the head's reset, at which a random start state may still load a row.
+  wire [2743:0] head_sets = {dut.u_head.u_weights.embed_weights, dut.u_head.u_weights.embed_params,
+                             dut.u_head.u_weights.llr_weights, dut.u_head.u_weights.llr_params};
+  reg [2743:0] head_sets_held = '0;
+  reg copy_running_before = 1'b0;
+  reg head_reset_before = 1'b0;
+  reg head_sets_armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (head_sets_armed && !copy_running_before && head_sets !== head_sets_held)
+      fail("head embedding or LLR sets changed outside a weight copy");
+    head_sets_held = head_sets;
+    copy_running_before = dut.u_head.u_weights.copy_running;
+    head_sets_armed = head_sets_armed || head_reset_before;
+    head_reset_before = !dut.u_head.rst_n;
+  end
 `endif
 
   // CLK_CTL AND AXI4-LITE OUTPUT MONITOR
@@ -357,6 +474,7 @@ module nrx_tb;
   integer first_beat_cycle [0:7];
   integer beat_cycle = 0;                 // clk edge that took the last beat
   reg ready_last = 1'b0;
+  reg ready_before [0:1023];              // s_axis_tready in the cycle that ends at each recent clk edge
 
   always @(negedge clk) begin
     if (src_fire) begin
@@ -374,6 +492,7 @@ module nrx_tb;
     if (s_axis_tready === 1'b1 && ready_last)
       fail("s_axis_tready high in two cycles in a row");
     ready_last = s_axis_tready === 1'b1;
+    ready_before[(cycle + 1) % 1024] = ready_last;
     src_fire = s_axis_tvalid && s_axis_tready === 1'b1;
   end
 
@@ -1029,7 +1148,12 @@ module nrx_tb;
     write_ok(ADDR_CTRL, 32'h1);
     wait_source(BEATS);
 
-    // commits around single-beat tiles (tlast early) with the engine enabled
+    // Commits around single-beat tiles (tlast early) with the engine enabled. The head sees a commit
+    // two clk cycles after the clk_ctl edge that takes it and decides it in that cycle, and
+    // s_axis_tready for a first beat stays low in the next one. Enable is cleared and set again
+    // first, so that tready alternates in the phase that would have it high in that cycle.
+    write_ok(ADDR_CTRL, 32'h0);
+    write_ok(ADDR_CTRL, 32'h1);
     for (int o = -6; o <= 6; o++) begin
       stage_spare_row();
       to_after_edge();
@@ -1048,6 +1172,9 @@ module nrx_tb;
         join
       if (resp !== SLVERR)
         fail($sformatf("commit at offset %0d from a first beat with the engine enabled answered %b", o, resp));
+      if (ready_before[(edge_cycle[first_b % 1024] + 4) % 1024])
+        fail($sformatf("s_axis_tready high for a first beat at cycle %0d, a commit was decided in the cycle before",
+                       edge_cycle[first_b % 1024] + 4));
       wait_source(BEATS);
     end
     expect_reg(ADDR_STATUS, TLAST_EARLY, ~BUSY);
@@ -1626,6 +1753,19 @@ module nrx_tb;
     wait_cycles(8);
     expect_reg(ADDR_STATUS, TILE_DONE, 32'hFFFF_FFFF);
     expect_reg(ADDR_TILES, 32'd1, 32'hFFFF_FFFF);
+    write_ok(ADDR_STATUS, TILE_DONE);
+
+    // A tile ended early after the engine is disabled. The next tile's first beat is offered at
+    // once and waits for enable.
+    start_source(3 * BEATS - 100, 3 * BEATS + 1);
+    wait_source(3 * BEATS - 90);
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_source(3 * BEATS);
+    wait_cycles(200);
+    if (src_pos != 3 * BEATS)
+      fail("first beat of a tile taken with the engine disabled, after a tile that ended early");
+    expect_reg(ADDR_STATUS, TLAST_EARLY, TLAST_EARLY | TLAST_MISSING | TILE_DONE);
+    write_ok(ADDR_STATUS, TLAST_EARLY);
   endtask
 
   // TEST: REGISTERS
