@@ -19,12 +19,12 @@ a view cannot be written, when a Liberty file is not at its own corner and when
 the top's GDS does not hold the partitions' own layouts. ``make handoff-fault``
 shows each of these failures on a bad input.
 
-No final run has been made yet. The target has run on the most recent complete
-set, r14 (lane r14a, head r14b and the top built on their views), where every
-view was written and every check passed (``HANDOFF PASS``). The partitions'
-LEF, Liberty and clock latency files written again from the final databases
-were the same as those in the runs' own ``views/`` folders. The run column
-below names that set. Earlier, the target ran on a trial set from placed
+The target has run on the final databases of r28 (the lane of r28, the head
+of r27, and the top of r28 with its repair stage of 0edd09e), where every view
+was written and every check passed (``HANDOFF PASS``). The partitions' LEF,
+Liberty and clock latency files written again from the final databases were
+the same as those in the runs' own ``views/`` folders. The run column below
+names that set. Earlier, the target ran on r14 and on a trial set from placed
 databases (``HANDOFF_STAGE=place``), where ``make handoff-fault`` caught every
 fault.
 
@@ -42,7 +42,7 @@ fault.
      - ``flow/gds.sh`` (KLayout) from ``6_final.def``, with the cells' layouts
        and, at the top, the partitions' own GDS merged in. The SRAM cells are
        empty abstracts.
-     - r14
+     - r28
    * - abstract
      - ``LEVEL.lef``
      - all
@@ -50,35 +50,35 @@ fault.
        partitions (M1 to M6 blocked, supply pins on M6),
        ``scripts/handoff/top_abstract.tcl`` for the top (every layer that it
        uses blocked)
-     - r14
+     - r28
    * - timing model
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - partitions
      - ``write_timing_model`` in ``flow/views.tcl`` on ``6_final.odb`` and
        ``6_final.spef``, one openroad session for each corner
-     - r14
+     - r28
    * - clock latency
      - ``LEVEL_clock_slow.txt`` and the other corners
      - partitions
      - ``flow/views.tcl`` (mean, least and greatest clock arrival at the
        registers)
-     - r14
+     - r28
    * - netlist
      - ``LEVEL.v``
      - all
      - ``write_verilog`` in ``flow/finish.tcl``, without fill, decap or tap
        cells
-     - r14
+     - r28
    * - parasitics
      - ``LEVEL.spef``
      - all
      - OpenRCX in ``flow/finish.tcl`` with the platform's rules
-     - r14
+     - r28
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - all
      - the committed SDC of each mode
-     - r14
+     - r28
 
 The GDS, netlist, SPEF and SDC files are copied unchanged. The partitions' LEF
 and Liberty files are written again from the final database by the flow's own
@@ -121,19 +121,19 @@ prints its cell hierarchy. It fails unless the top cell holds four instances
 of ``nrx_lane`` and one of ``nrx_head``, each with shapes and placed cells of
 its own, and unless each partition cell has exactly the shapes and instances
 of that partition's own GDS. Its report is ``build/handoff/gds_hierarchy.txt``.
-On the r14 set it reported::
+On the r28 set it reported::
 
-    slough_nrx/slough_nrx.gds: 203 cells, top cells ['slough_nrx'], dbu 0.00025 um
-      slough_nrx: 170832 shapes of its own, box 432.000 x 362.880 um at (0.000, 0.000)
+    slough_nrx/slough_nrx.gds: 202 cells, top cells ['slough_nrx'], dbu 0.00025 um
+      slough_nrx: 165691 shapes of its own, box 432.000 x 362.880 um at (0.000, 0.000)
               1 x nrx_head (with layout)
               4 x nrx_lane (with layout)
-        nrx_lane: 687147 shapes of its own, box 164.160 x 146.880 um at (0.000, 0.000)
+        nrx_lane: 641614 shapes of its own, box 164.160 x 146.880 um at (0.000, 0.000)
                 4 x fakeram_256x128 (empty)
-          against nrx_lane/nrx_lane.gds: 687147 shapes, 1083645 instances, the same
-        nrx_head: 797507 shapes of its own, box 72.576 x 362.880 um at (0.000, 0.000)
+          against nrx_lane/nrx_lane.gds: 641614 shapes, 1068109 instances, the same
+        nrx_head: 780329 shapes of its own, box 72.576 x 362.880 um at (0.000, 0.000)
                 1 x fakeram_256x128 (empty)
                 2 x fakeram_256x64 (empty)
-          against nrx_head/nrx_head.gds: 797507 shapes, 1345166 instances, the same
+          against nrx_head/nrx_head.gds: 780329 shapes, 1345171 instances, the same
     GDS PASS slough_nrx
 
 The top's DRC and LVS on the merged layout are the ``drc`` and ``lvs`` checks
