@@ -28,8 +28,8 @@ took 50 of the ECO's 70 minutes. ``signoff run signoff/nrx_lane.toml -j 4
 
 It read setup +5.3 ps at SS and hold +8.97 ps at FF. Its mutant run passed with
 two survivors in its notes (an SRAM enable stuck at 1, and the weight gate's
-reset term inverted). The head's r27 run lists four. None of the six has a
-better test yet.
+reset term inverted). The head's r27 run lists four. The six have better tests
+since (design review, rows M3 to M8).
 
 The top
 -------
@@ -171,4 +171,25 @@ grid itself, and the next build of the top should end the keep-out where no
 strap is left overlapping by less than a via (5.6 um clears the M8 strap at
 5.5 um), which the repair stage would then find nothing to do for.
 
-What was not run: the lane's and head's mutant survivors have no better test.
+The top's fix, final, GDS and report stages were run again with the repair
+stage (``make top`` at 0edd09e, which redid no stage of the partitions), and
+``signoff run signoff/slough_nrx.toml -j 8 --record`` passed every check
+(``runs/excerpts/r28b_top_signoff.txt``)::
+
+    PASS  drc          3 of 3 items passed, 4392 s
+    SIGNOFF PASS slough_nrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of the first run (setup +49.5 ps, hold +6.35 ps, IR
+0.82%). The deck again ran on 326 of the die's 1,628 windows. This run's
+mutant simulations (23:58 to 00:05) started after the tests for the
+partitions' survivors were merged into the checkout that the run reads, so
+they read the new edges case's weights and expected LLRs with the bench that
+the run had compiled before the merge. The unmutated design passes both, and
+the mutants check passed, but that check's inputs were mixed.
+
+The partitions' and the top's sign-off runs above read the bench as it was
+before the tests for the six survivors. With the new bench, ``signoff run
+--only design,bench`` passed at all three levels, and ``--only mutants`` at
+both partitions, where the head's survivors 2, 21 and 91 are now caught and the
+head's 107 and the lane's 12 and 13 are caught only by the white-box checks.
+No full sign-off run has read the new bench.

@@ -528,6 +528,17 @@ router's violation count.
      - 0 (clock pass)
      - not read
      - not read
+   * - r28b
+     - slough_nrx
+     - the r28 top's fix stage onward again with the top's repair stage of 0edd09e (two grid via arrays removed)
+     - GDS, ``signoff`` PASS
+     - as r28; +49.5 (``signoff``)
+     - 0
+     - +6.35 FF (``signoff``)
+     - 0
+     - 0
+     - as r28
+     - as r28
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
