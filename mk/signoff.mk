@@ -1,26 +1,63 @@
 # SIGN-OFF
-# Every level from the RTL to GDS, the hand-off views, then the signoff command at every level
-# and the own scripts on the final databases. A failing step does not stop the others; the
-# target fails at the end if any of them failed.
+# Every level from the RTL to GDS, then the signoff command at every level, the hand-off views
+# and the own scripts on the final databases. The steps overlap where their inputs allow: each
+# partition's signoff run starts once the partition is built, while the other partition or the
+# top is still being built; the top's run waits for both partitions' runs, because its levels
+# check reads their reports; the hand-off and the own scripts run beside the top's run.
+# A step that fails does not stop the others. Each step leaves its exit status in
+# build/signoff_status; the target fails at the end if any step failed or left no status (a
+# step whose build failed never ran).
+# SIGNOFF_FLAGS=--release applies the release bars in every signoff run.
 SIGNOFF_LEVELS := nrx_lane nrx_head slough_nrx
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
+OWN_CHECKS := handoff final-check bumps-check scan-shift four-state-netlist flat-timing latency-netlist
 
-.PHONY: signoff signoff-runs final-check
+.PHONY: signoff signoff-runs final-check $(SIGNOFF_STEPS)
 
-signoff: lane head top handoff
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory final-check || status=1; \
-	$(MAKE) --no-print-directory bumps-check || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory four-state-netlist || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory latency-netlist || status=1; \
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_STEPS); \
+	status=0; \
+	for step in $(SIGNOFF_LEVELS) $(OWN_CHECKS); do \
+	    if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "$$step: did not run"; status=1; \
+	    elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "$$step: failed"; status=1; \
+	    else echo "$$step: passed"; fi; \
+	done; \
 	[ $$status -eq 0 ] && echo "signoff: every step passed" || { echo "signoff: some steps failed"; exit 1; }
 
-# The partitions run first, because the top's levels check reads their reports.
+# The signoff run of one level; its log is build/signoff_LEVEL.log.
+# $(call signoff_step,LEVEL,CORES)
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(2) > $(BUILD)/signoff_$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/$(1); echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)"
+endef
+
+signoff-nrx_lane: lane
+	$(call signoff_step,nrx_lane,$(SIGNOFF_CORES))
+signoff-nrx_head: head
+	$(call signoff_step,nrx_head,$(SIGNOFF_CORES))
+signoff-slough_nrx: top | signoff-nrx_lane signoff-nrx_head
+	$(call signoff_step,slough_nrx,$(SIGNOFF_TOP_CORES))
+
+# The hand-off views and the own scripts, one after another, each with its status.
+signoff-own: lane head top
+	@mkdir -p $(SIGNOFF_STATUS)
+	@for check in $(OWN_CHECKS); do \
+	    extra=$$([ $$check = scan-shift ] && echo SCAN_STAGE=6_final); \
+	    $(MAKE) --no-print-directory $$check $$extra > $(BUILD)/signoff_own_$$check.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/$$check; \
+	    echo "$$check: exit $$(cat $(SIGNOFF_STATUS)/$$check)"; \
+	done
+
+# The three signoff runs one after another on levels already built, partitions first.
 signoff-runs:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	    tail -1 $(BUILD)/signoff_$$level.log; \
 	done; exit $$status
 

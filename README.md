@@ -88,7 +88,8 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make verify` | the RTL part of the above |
 | `make lane`, `make head` | one partition to GDS, its timing report with extracted parasitics and its views |
 | `make top` | the top to GDS on the partitions' views |
-| `make signoff` | every level from the RTL to GDS, the hand-off views, `signoff run` at every level and the own scripts on the final databases (hours) |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at every level, the hand-off views and the own scripts on the final databases, overlapped where their inputs allow (about five and a half hours at 8 threads a flow run); each step's verdict is in `build/signoff_status` |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars in every `signoff run` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
 | `make bumps` | the top's bump feed points for the IR-drop analysis |
 | `make final-check` | the floorplan and scan targets on every routed level |
