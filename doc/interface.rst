@@ -330,10 +330,13 @@ no tile is in flight and no weight copy is running. The head decides in the
 first cycle in which it sees the request. It is refused
 otherwise, and always for target 3. No other register write is accepted
 until the commit has been answered, so the staging row and WADDR stay stable.
-While a commit is waiting for its answer, the first beat of a tile is not
-accepted. When a commit and a first beat arrive
-in the same cycle with the engine disabled, the commit is taken and the beat
-waits. With the engine enabled the beat is taken and the commit refused.
+The head decides on a commit in one ``clk`` cycle, and in the next cycle
+``s_axis_tready`` is low at a tile's start. The answer then travels back to
+``clk_ctl`` over several cycles, in which a first beat may be accepted again:
+a commit is taken only in a disabled engine, and a first beat only in an
+enabled one, so the two never both go ahead. When a commit and a first beat
+arrive in the same cycle with the engine disabled, the commit is taken and the
+beat waits. With the engine enabled the beat is taken and the commit refused.
 
 The head keeps the embedding and LLR weights and parameter sets in registers.
 It copies them from the pointwise SRAM (rows 128 to 152) after every reset and
