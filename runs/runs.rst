@@ -539,6 +539,28 @@ router's violation count.
      - 0
      - as r28
      - as r28
+   * - r31
+     - slough_nrx
+     - study: ``clk`` on the channel's westmost south track (42.0 um from the middle), built from the floorplan on copies of the r28 lane and r27 head
+     - GDS, ``make final-check`` PASS, flat timing FAIL; ``signoff`` stopped after 31 minutes
+     - +77.0 (final report); flat +17.3
+     - 0
+     - +17.9 SS (final report); flat -8.8 SS, -1.3 TT, -2.4 FF
+     - 0
+     - 0
+     - not read
+     - as r28
+   * - r30
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 25e3070 with an empty build folder; the head's detailed route was killed by the out-of-memory killer (r31 ran beside it) and the head and top were resumed by ``make head`` and ``make top`` in the same folder
+     - lane and head ``signoff --release`` PASS (29 checks each); the top built to GDS, its ``signoff`` run and the own scripts not yet run
+     - as r28 (lane), r27 (head) and r28b (top), same final DEF at every level; +5.3 lane, +15.3 head (``signoff``)
+     - 0
+     - +8.97 lane, +4.56 head FF (``signoff``)
+     - 0
+     - 0
+     - as r28 (lane), r27 (head)
+     - as r28 and r27
 
 Records: r01 (synthesis script), r02 (``PW_MACS``), r03 (ABC speed script),
 r04 (Vt recovery), r05 (top placement), r07 (clock tree of the partitions), r08
@@ -548,7 +570,7 @@ column and the first routed top, with sign-off at every level), r12 (clock gate 
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
 and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
 (pins off the straps, SRAM clocks, the lane's select copies and the top's clock
-pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study). r06 is the same flow on the RTL with the
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

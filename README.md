@@ -19,11 +19,21 @@ skew with 142.9 ps: the top's own registers arrive 35 ps after the partitions'
 and spread over 121.5 ps by themselves. The skew target has now been missed by
 four attempts, the best being 117.3 ps (r23 study). The floorplan check finds
 the `clk` pin 46.6 um from the middle of the south edge, at the end of the
-channel between the lane columns. The level verdicts come from separate runs
-rather than from one `make signoff` of a clean checkout, and release 1.0 has not
-been made. Every miss is listed in `signoff/pending` with its cause. The RTL is
-frozen (see the implementation plan) but for the lane's select copies, which
-the freeze allows for a path that the extracted report shows failing.
+channel between the lane columns; a study that moved it within the check's
+window (r31) lost the flat hold, and is not adopted. Every miss is listed in
+`signoff/pending` with its cause. The RTL is frozen (see the implementation
+plan) but for the lane's select copies, which the freeze allows for a path that
+the extracted report shows failing.
+
+Release 1.0 has not been made. The first release run (r30, `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 25e3070 with an empty build
+folder) lost the head's detailed route to the out-of-memory killer, while a
+study ran beside it; the head and the top were resumed in the same folder.
+In that run every level came out the same as the signed-off r28 lane, r27 head
+and r28b top, final DEF for DEF, and the lane and the head gave SIGNOFF PASS
+with the release bars (29 checks each).
+The top's release `signoff` run and the own scripts on that build remain to be
+run (see `runs/r30_release.rst`).
 
 ## Targets and results
 
@@ -97,6 +107,11 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make latency-netlist` | the latency bench on the final netlists |
 | `make scan-shift SCAN_STAGE=6_final` | scan shift through every chain of every level on the final netlists |
 | `make pictures` | the routed layout picture of every level in `runs/pictures/` |
+
+`make signoff` needs the machine to itself. In its partition phase the head's
+detailed route (13.4 GB) and the lane's ECO (12.3 GB) run side by side, and
+the top's `signoff` run takes about 16 GB more; on a 47 GB machine with no
+swap, a study run beside it had the head's router killed (r30).
 
 Results land in `build/`, which is never committed. The flow stages keep a
 database each (`build/LEVEL/*.odb`) and a stamp beside it
