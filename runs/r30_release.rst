@@ -60,8 +60,8 @@ global routing). Its final DEF and report were again the same as r27's. Its
 with setup +15.3 ps at SS and hold +4.56 ps at FF, as r27. ``make top`` then
 built the top in the same folder (05:34 to 06:48, 8 threads, beside the head's signoff run). Its repair stage
 removed the same two grid via arrays as in r28b, and its final DEF and report were the
-same as r28b's, line for line but for source paths. The session ended before
-the top's ``signoff`` run.
+same as r28b's, line for line but for source paths. The top's ``signoff`` run
+has not been run on this build yet.
 
 What is left of the release: ``make signoff SIGNOFF_FLAGS=--release`` once more
 in the same clone and build folder, where the content stamps leave every

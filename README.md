@@ -33,7 +33,7 @@ In that run every level came out the same as the signed-off r28 lane, r27 head
 and r28b top, final DEF for DEF, and the lane and the head gave SIGNOFF PASS
 with the release bars (29 checks each).
 The top's release `signoff` run and the own scripts on that build remain to be
-run (see `runs/r30_release.rst`).
+run (see the r30 run record).
 
 ## Targets and results
 
