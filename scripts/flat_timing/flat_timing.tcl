@@ -526,6 +526,39 @@ proc report_boundary {check side} {
 report_boundary setup max
 report_boundary hold min
 
+# WORST PATHS
+# The worst paths of the whole design, within a level or across one, so that a miss that is
+# not a boundary path is named too (the r31 study's -8.8 ps hold was an input port into the
+# divider, and the summary gave only its slack).
+proc report_worst {check side} {
+    set count 10
+    set rows {}
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count $count \
+            -endpoint_path_count 1] {
+        set pins [data_pins $path_end]
+        set from [::owner [lindex $pins 0]]
+        set to [::owner [lindex $pins end]]
+        set where [expr {$from eq $to ? $from : "$from > $to"}]
+        set clock [$path_end target_clk]
+        lappend rows [list [sta::time_sta_ui [$path_end slack]] [get_full_name [lindex $pins 0]] \
+            [get_full_name [lindex $pins end]] $where [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]]
+    }
+    set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+    puts ""
+    puts "Worst paths, $check"
+    if {![llength $rows]} {
+        fail "no $check path found"
+        return
+    }
+    puts [format "  %9s  %-52s %-52s %s" "slack" startpoint endpoint "where (clock)"]
+    foreach row $rows {
+        lassign $row slack start end where clock
+        puts [format "  %9.1f  %-52s %-52s %s (%s)" $slack $start $end $where $clock]
+    }
+}
+report_worst setup max
+report_worst hold min
+
 # BOUNDARY SLACK
 # The worst setup and hold slack through each port group of each partition instance, or of the
 # level's own ports when it is timed alone. Every path through a partition input goes on to the
