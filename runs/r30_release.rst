@@ -61,15 +61,63 @@ with setup +15.3 ps at SS and hold +4.56 ps at FF, as r27. ``make top`` then
 built the top in the same folder (05:34 to 06:48, 8 threads, beside the head's signoff run). Its repair stage
 removed the same two grid via arrays as in r28b, and its final DEF and report were the
 same as r28b's, line for line but for source paths. The top's ``signoff`` run
-has not been run on this build yet.
+had not yet run on this build when the session that built it ended.
 
-What is left of the release: ``make signoff SIGNOFF_FLAGS=--release`` once more
-in the same clone and build folder, where the content stamps leave every
-built stage in place, so that it runs the three ``signoff`` runs with the
-release bars, the hand-off views and the own scripts (about two and a half
-hours), then the README's figures and the tag. The run began on an empty
-folder, but it is no longer one uninterrupted ``make signoff``: the head and
-the top were built by ``make head`` and ``make top`` after the kill.
+The second ``make signoff SIGNOFF_FLAGS=--release`` ran in the same clone and
+build folder from 07:14 to 09:26 (two hours twelve minutes). The content
+stamps left every built stage in place, so it ran the three ``signoff`` runs
+with the release bars, the hand-off views and the own scripts
+(``runs/excerpts/r30_make_signoff.txt``, second part)::
+
+    nrx_lane: passed
+    nrx_head: passed
+    slough_nrx: passed
+    handoff: passed
+    final-check: failed
+    bumps-check: passed
+    scan-shift: passed
+    four-state-netlist: passed
+    flat-timing: failed
+    latency-netlist: passed
+    signoff: some steps failed
+
+The partitions passed again with the release bars (29 checks each), and the
+top, on them, passed its ``signoff`` run with the release bars
+(``runs/excerpts/r30_top_release_signoff.txt``)::
+
+    SIGNOFF PASS slough_nrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +49.5 ps at SS, hold +6.35 ps at FF, IR drop 0.82% and 235.3 mW
+for the whole design at the workload (estimates, on the typical-only SRAM
+model), as in r28b. Among the levels' figures, only the head's mutant score
+differs from its r27 run: 100% of 30 and 95% of 20 in control logic, against
+93.3% and 90% in r27's run without the release bars. The sample is the same;
+three mutants that survived there (numbers 2, 21 and 91) are caught here, by
+the bench's ``edges``, ``commit`` and ``framing`` runs. What in the release
+bars makes the difference was not looked into.
+
+The two own scripts that failed are the two open targets:
+
+- ``make final-check`` fails only ``pin_sides`` at the top (``clk`` is
+  46.624 um from the middle of the south edge, against 43.2 um);
+- ``make flat-timing`` (``runs/excerpts/r30_flat_timing.txt``) meets setup and
+  hold at every corner and mode, and fails at SS in the functional mode on the
+  clk skew (142.9 ps) and the head's window (66.5 ps), the same figures as r28.
+
+The hand-off, the four-state run, scan shift through all 24 chains, the
+latency bench on the netlists (6, 3 and 0 cycles) and the bump check passed.
+``make pictures`` and ``make overview`` in the clone made the routed pictures
+of every level and the README's overview again. The routed top's picture
+differs from the committed one, which was made on r28 before its repair
+stage, and replaces it; the lane's and the head's routed pictures and the
+overview came out the same, byte for byte. The placement pictures were not
+made again.
+
+Release 1.0 is the tag ``v1.0`` on 25e3070. The run began on an empty folder,
+but it did not go through in one ``make``: the head and the top were built by
+``make head`` and ``make top`` after the kill, and the signoff runs by the
+second ``make signoff``. The design is not signed off: the clock skew, the
+head's window and the ``clk`` pin's place stay in ``signoff/pending``.
 
 r31 study: ``clk`` on the channel's westmost track
 --------------------------------------------------
@@ -115,6 +163,20 @@ sinks are the divider's three registers (521.9 ps, against 500.1 ps in r28),
 the station missed hold by 2.1 ps at SS. The top's ``signoff`` run was stopped
 after 31 minutes (sdc, macros and routing had passed), and the study is not
 adopted.
+
+The flat timing script gave only the worst hold slack, not its path, and the
+worst hold path was not a boundary path. The study's databases, timed again
+at SS in the functional mode with a report of the worst paths that the script
+now prints (``Worst paths``), name it::
+
+    Worst paths, hold
+          slack  startpoint                                           endpoint                                             where (clock)
+           -8.8  scan_in[3]                                           u_clock_div/phase$_DFF_P_/SI                         top (clk)
+           -2.1  u_head/u_weights/wt_data_q[197]$_DFF_P_/QN           u_station/data_q[197]$_DFF_P_/D                      u_head > top (clk)
+
+The scan input into the clock divider's phase register misses because that
+register is the latest sink of the design (521.9 ps late), so the miss comes
+from the same cause as the skew.
 
 What it shows: the pin's place can meet the check, but a new pin place
 re-seeds the top's tree, and the tree and the ECO's clock pass are not robust

@@ -553,10 +553,10 @@ router's violation count.
    * - r30
      - all
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 25e3070 with an empty build folder; the head's detailed route was killed by the out-of-memory killer (r31 ran beside it) and the head and top were resumed by ``make head`` and ``make top`` in the same folder
-     - lane and head ``signoff --release`` PASS (29 checks each); the top built to GDS, its ``signoff`` run and the own scripts not yet run
-     - as r28 (lane), r27 (head) and r28b (top), same final DEF at every level; +5.3 lane, +15.3 head (``signoff``)
+     - ``signoff --release`` PASS at every level (lane and head 29 checks, top 30), after a second ``make signoff SIGNOFF_FLAGS=--release`` in the same folder; own scripts: flat timing fails on skew (142.9 ps) and the head's window, final-check on the ``clk`` pin's place, the rest pass; release 1.0 (tag v1.0)
+     - as r28 (lane), r27 (head) and r28b (top), same final DEF at every level; +5.3 lane, +15.3 head, +49.5 top (``signoff``)
      - 0
-     - +8.97 lane, +4.56 head FF (``signoff``)
+     - +8.97 lane, +4.56 head, +6.35 top FF (``signoff``)
      - 0
      - 0
      - as r28 (lane), r27 (head)

@@ -8,73 +8,74 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 (`slough_nrx`), one head partition (`nrx_head`) and four lane partitions
 (`nrx_lane`), with 19 SRAMs.
 
-![The assembled design (r28): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
+![The assembled design (release run r30): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
-Every level gives SIGNOFF PASS in `signoff run`: the lane (r28), the head
-(r27) and the top built on them (r28, with its repair stage). The design as a
-whole is **not signed off**, because the project's own flat timing and
-floorplan checks still miss two targets. Flat timing across both levels meets
-setup and hold in both modes at SS, TT and FF, but misses the 100 ps clock
-skew with 142.9 ps: the top's own registers arrive 35 ps after the partitions'
-and spread over 121.5 ps by themselves. The skew target has now been missed by
-four attempts, the best being 117.3 ps (r23 study). The floorplan check finds
-the `clk` pin 46.6 um from the middle of the south edge, at the end of the
-channel between the lane columns; a study that moved it within the check's
-window (r31) lost the flat hold, and is not adopted. Every miss is listed in
-`signoff/pending` with its cause. The RTL is frozen (see the implementation
-plan) but for the lane's select copies, which the freeze allows for a path that
-the extracted report shows failing.
+Release 1.0 is tag `v1.0` on commit 25e3070, from the release run r30:
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit,
+begun with an empty build folder. Every level gives SIGNOFF PASS in
+`signoff run --release`: the lane and the head (29 checks each) and the top
+built on them (30 checks). The design as a whole is **not signed off**, because the
+project's own flat timing and floorplan checks still miss two targets. Flat
+timing across both levels meets setup and hold in both modes at SS, TT and FF,
+but misses the 100 ps clock skew with 142.9 ps: the top's own registers arrive
+35 ps after the partitions' and spread over 121.5 ps by themselves, and each
+partition's sinks span about 95 ps in the flat reading, where the 5% derates on
+the 200 ps to each partition pin take about 37 ps. The skew target has now been
+missed by four attempts, the best being 117.3 ps (r23 study). The floorplan
+check finds the `clk` pin 46.6 um from the middle of the south edge, at the end
+of the channel between the lane columns; a study that moved it within the
+check's window (r31) lost the flat hold, and is not adopted. Every miss is
+listed in `signoff/pending` with its cause. The RTL is frozen (see the
+implementation plan) but for the lane's select copies, which the freeze allows
+for a path that the extracted report shows failing.
 
-Release 1.0 has not been made. The first release run (r30, `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of 25e3070 with an empty build
-folder) lost the head's detailed route to the out-of-memory killer, while a
-study ran beside it; the head and the top were resumed in the same folder.
-In that run every level came out the same as the signed-off r28 lane, r27 head
-and r28b top, final DEF for DEF, and the lane and the head gave SIGNOFF PASS
-with the release bars (29 checks each).
-The top's release `signoff` run and the own scripts on that build remain to be
-run (see the r30 run record).
+The release run did not go through in one `make`: the out-of-memory killer
+stopped the head's detailed route while a study ran beside it, and the head
+and the top were then built by `make head` and `make top` in the same clone
+and folder, and a second `make signoff SIGNOFF_FLAGS=--release` there ran the
+three `signoff` runs, the hand-off and the own scripts on them (the r30 run
+record). Every level came out the same as the r28 lane, the r27 head and the
+r28b top, final DEF for DEF.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty,
-with scan flops and clock gates in. Level figures are from the `signoff` runs on
-extracted parasitics; flat figures from `make flat-timing` on all final netlists
-and SPEF. Figures marked (est.) rest on the typical-only SRAM model. The lane
-(r28) was built from commit 2c510dd to its detailed route and from 1733e2f on,
-whose flow files are the same; the head (r27) from d6a603e; the top (r28) from
-1733e2f, and its repair stage and GDS again from 0edd09e. Earlier figures are
-in `runs/runs.rst` and the run records.
+with scan flops and clock gates in. Every figure below is from the release run
+r30 on commit 25e3070. Level figures are from its `signoff --release` runs on
+extracted parasitics; flat figures from its `make flat-timing` on all final
+netlists and SPEF; the others from the own script named. Figures marked (est.)
+rest on the typical-only SRAM model. Earlier figures are in `runs/runs.rst`
+and the run records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS at every level | lane, head and top pass | lane r28, head r27, top r28 |
-| setup, 888.9 ps clock | no negative slack | lane +5.3 ps, head +15.3 ps, top +49.5 ps (`signoff`) | lane r28, head r27, top r28 |
-| hold | no negative slack | lane +8.97 ps, head +4.56 ps, top +6.35 ps (`signoff`, FF) | lane r28, head r27, top r28 |
-| flat timing, both modes | setup and hold met | setup +17.5 ps (SS); hold +4.4 ps (SS), +6.1 ps (TT), +3.2 ps (FF) | r28, `make flat-timing` |
-| insertion delay | 595 ps (714 ps on `clk_ctl`) | `clk` 500.1 ps, `clk_ctl` 506.9 ps (flat, SS) | r28, `make flat-timing` |
-| skew | 100 ps | **`clk` 142.9 ps** (best 117.3 ps, r23 study); `clk_ctl` 89.4 ps | r28, `make flat-timing` |
-| clock window inside a partition | at most 60 ps wide, derates included (plan) | lanes 57.4 ps, **head 66.5 ps** | r28, `make flat-timing` |
-| clock pin slew at TT | at most 60 ps | passes at every level (`signoff`) | r28, r27 |
-| routing, DRC, LVS | no violation | pass at every level (`signoff`); the top's first run failed DRC on one grid via array, which its repair stage now removes | lane r28, head r27, top r28 |
-| global routing overflow | none | 0 at every level | r28, r27 |
-| static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.) | r28, r27 |
-| power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.) | r28, r27 |
-| tile time | at most 93,750 cycles | 85,656 cycles | bench `workload` |
-| six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | bench `workload` |
-| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r28, `make latency-netlist` |
-| halo write | at most 5 cycles | 3 cycles on the final netlists | r28, `make latency-netlist` |
-| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r28, `make latency-netlist` |
-| scan | full scan, every chain shifts | 24 chains through the top and 4 in each partition shift on the final netlists | r28, `make scan-shift SCAN_STAGE=6_final` |
-| cells | about 122,000 (the specification's estimate) | 325,569 synthesized: lane 59,941 (x4), head 80,514, top 5,291 | r28, r27 |
-| utilization, lane / head | 52% / 54% | 52.6% / 54.3% | r28, r27, `make final-check` |
-| die area | lane 24,112, head 26,337, top 156,765 um2 | 24,111.8, 26,336.4 and 156,764.2 um2 | `signoff` goals |
-| SLVT share | at most 25% | lane 1.9%, head 1.6%, top 0.7% | r28, `make final-check` |
-| outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r28, `make final-check` |
-| channels | at most 12 um | 10.368 um, all four | r28, `make final-check` |
-| clock pin | middle of the south edge | **46.6 um east of the middle** (the check allows 10% of the edge) | r28, `make final-check` |
-| coverage | 90% of lines and branches | lane 100% and 99.5%, head 100% and 100%, top 100% and 99.3% (`signoff`) | r28, r27 |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 93.3% and 100%, head 93.3% and 90%, top 93.3% and 100% (`signoff`) | r28, r27 |
+| `signoff` verdict | SIGNOFF PASS at every level | lane, head and top pass, with the release bars (29, 29 and 30 checks) | r30 |
+| setup, 888.9 ps clock | no negative slack | lane +5.3 ps, head +15.3 ps, top +49.5 ps (`signoff`) | r30 |
+| hold | no negative slack | lane +8.97 ps, head +4.56 ps, top +6.35 ps (`signoff`, FF) | r30 |
+| flat timing, both modes | setup and hold met | setup +17.5 ps (SS); hold +4.4 ps (SS), +6.1 ps (TT), +3.2 ps (FF) | r30, `make flat-timing` |
+| insertion delay | 595 ps (714 ps on `clk_ctl`) | `clk` 500.1 ps, `clk_ctl` 506.9 ps (flat, SS) | r30, `make flat-timing` |
+| skew | 100 ps | **`clk` 142.9 ps** (best 117.3 ps, r23 study); `clk_ctl` 89.4 ps | r30, `make flat-timing` |
+| clock window inside a partition | at most 60 ps wide, derates included (plan) | lanes 57.4 ps, **head 66.5 ps** | r30, `make flat-timing` |
+| clock pin slew at TT | at most 60 ps | lane 41.3 ps, head 43.5 ps, top 31.5 ps (`signoff`) | r30 |
+| routing, DRC, LVS | no violation | pass at every level (`signoff`); the top's repair stage removes two grid via arrays that failed DRC in its first run (r28) | r30 |
+| global routing overflow | none | 0 at every level | r30 |
+| static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.) | r30 |
+| power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.) | r30 |
+| tile time | at most 93,750 cycles | 85,656 cycles | r30, the bench's `workload` run in `signoff` |
+| six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | r30, the bench's `workload` run in `signoff` |
+| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r30, `make latency-netlist` |
+| halo write | at most 5 cycles | 3 cycles on the final netlists | r30, `make latency-netlist` |
+| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r30, `make latency-netlist` |
+| scan | full scan, every chain shifts | 24 chains through the top and 4 in each partition shift on the final netlists | r30, `make scan-shift SCAN_STAGE=6_final` |
+| cells | about 122,000 (the specification's estimate) | 325,569 synthesized: lane 59,941 (x4), head 80,514, top 5,291 | r30 (`signoff`) |
+| utilization, lane / head | 52% / 54% | 52.6% / 54.3% | r30, `make final-check` |
+| die area | lane 24,112, head 26,337, top 156,765 um2 | 24,111.8, 26,336.4 and 156,764.2 um2 | r30 (`signoff` goals) |
+| SLVT share | at most 25% | lane 1.9%, head 1.6%, top 0.7% | r30, `make final-check` |
+| outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r30, `make final-check` |
+| channels | at most 12 um | 10.368 um, all four | r30, `make final-check` |
+| clock pin | middle of the south edge | **46.6 um east of the middle** (the check allows 10% of the edge) | r30, `make final-check` |
+| coverage | 90% of lines and branches | lane 100% and 99.5%, head 100% and 100%, top 100% and 99.3% (`signoff`) | r30 |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 93.3% and 100%, head 100% and 95%, top 93.3% and 100% (`signoff`) | r30 |
 
 The cell count is 2.7 times the specification's estimate, and within the
 plan's corrected sizes (lane about 60,000, head about 81,000, top about 6,000
@@ -103,7 +104,7 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
 | `make bumps` | the top's bump feed points for the IR-drop analysis |
 | `make final-check` | the floorplan and scan targets on every routed level |
-| `make flat-timing` | flat timing across both levels, every corner and mode, with insertion and skew |
+| `make flat-timing` | flat timing across both levels, every corner and mode, with insertion, skew, the worst paths and the slack through each partition port group |
 | `make latency-netlist` | the latency bench on the final netlists |
 | `make scan-shift SCAN_STAGE=6_final` | scan shift through every chain of every level on the final netlists |
 | `make pictures` | the routed layout picture of every level in `runs/pictures/` |
