@@ -539,6 +539,28 @@ router's violation count.
      - 0
      - as r28
      - as r28
+   * - r32b
+     - slough_nrx
+     - study: the clock divider's registers and logic moved beside the clock's entry into the band before the top's tree, on the released floorplan, on the r30 lane and head (from the tree stage)
+     - GDS, flat timing FAIL (skew 141.9 ps, ``clk_ctl`` skew 102.6 ps, the head's window), final-check FAIL (``clk`` pin, as r30); no ``signoff`` run
+     - +60.9 (final report); flat +17.3
+     - 0
+     - +25.7 SS, +10.3 FF (final report); flat +4.3 SS, +11.1 TT, +5.6 FF
+     - 0
+     - 0 (router)
+     - not read
+     - as r30
+   * - r32a
+     - slough_nrx
+     - study: as r32b, on the r31 pin place (42.0 um from the middle), on the r28 lane and r27 head (from the tree stage)
+     - GDS, final-check PASS, flat timing FAIL (setup -36.5 ps into the register file, ``clk_ctl`` skew 150.2 ps, ``clk`` skew 132.0 ps); no ``signoff`` run
+     - -36.5 (final report and flat)
+     - -401.4
+     - +25.0 SS, +4.1 FF (final report); flat +3.9 SS, +9.9 TT, +4.1 FF
+     - 0
+     - 0 (router)
+     - not read
+     - as r30
    * - r31
      - slough_nrx
      - study: ``clk`` on the channel's westmost south track (42.0 um from the middle), built from the floorplan on copies of the r28 lane and r27 head
@@ -570,7 +592,7 @@ column and the first routed top, with sign-off at every level), r12 (clock gate 
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
 and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
 (pins off the straps, SRAM clocks, the lane's select copies and the top's clock
-pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place). r06 is the same flow on the RTL with the
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

@@ -21,10 +21,12 @@ but misses the 100 ps clock skew with 142.9 ps: the top's own registers arrive
 35 ps after the partitions' and spread over 121.5 ps by themselves, and each
 partition's sinks span about 95 ps in the flat reading, where the 5% derates on
 the 200 ps to each partition pin take about 37 ps. The skew target has now been
-missed by four attempts, the best being 117.3 ps (r23 study). The floorplan
+missed by five attempts, the best being 117.3 ps (r23 study). The floorplan
 check finds the `clk` pin 46.6 um from the middle of the south edge, at the end
-of the channel between the lane columns; a study that moved it within the
-check's window (r31) lost the flat hold, and is not adopted. Every miss is
+of the channel between the lane columns; two studies that moved it within the
+check's window are not adopted: r31 lost the flat hold, and r32a, which also
+moved the clock divider beside the clock's entry, held it but lost the divided
+clock's balance and setup into the register file. Every miss is
 listed in `signoff/pending` with its cause. The RTL is frozen (see the
 implementation plan) but for the lane's select copies, which the freeze allows
 for a path that the extracted report shows failing.
