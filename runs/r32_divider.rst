@@ -93,8 +93,13 @@ better as a whole:
   end (``means up to 570.9 ps; 11 leaves below 540.9 ps padded``), which moved
   the mean arrival that the port budgets count from, and the AXI4-Lite write
   inputs missed setup by up to 36.5 ps through a chain of hold buffers. The
-  top's own final report agrees (setup -36.5 ps at SS). Why the gate's clock
-  came 17 ps later was not traced.
+  top's own final report agrees (setup -36.5 ps at SS). Traced on the final
+  database, the late leaf, at the north end of the channel between the lane
+  columns (its buffer at (261.2, 300.8) um), hangs from a branch buffer at
+  (187.5, 198.2) through a repair buffer (``wire5369``), about 150 um of
+  wire; in r30 the same leaf's branch buffer stood at (231.0, 214.7), with no
+  repair buffer between. Why the gate's clock came 17 ps later was not
+  traced.
 - In r32b the latest sink is now one of the crossbar's lane 1 write registers
   (502.3 ps), and the skew is 141.9 ps; the top's own registers still span
   113.7 ps. The divided clock's skew rose to 102.6 ps, over its 100 ps. The
