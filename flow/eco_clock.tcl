@@ -12,7 +12,7 @@
 # which still drives the pin: a BUFx2 put between that buffer and the pin itself (r23, first
 # try) was legalized away from the pin and added 65 ps where 20 ps were wanted. The register file's clk_ctl leaves are padded in the same way
 # toward the late end of that clock's leaves, since its 257 registers spread over 39 ps (455 to
-# 494 ps, flat, r21). The changed nets are routed again with the rest of the pass.
+# 494 ps, flat, r21); a leaf far after the median leaf is not followed. The changed nets are routed again with the rest of the pass.
 # A new net has no extracted parasitics in this session, so a buffer's delay is taken from the
 # pads of the tree stage (about 20 ps for a BUFx2 at a pin), and the routed result is read from
 # the extraction at the end of the pass (FLW-0052).
@@ -127,7 +127,22 @@ while {[llength $queue] > 0} {
 if {[llength $leaves] == 0} {
     fail "no register below clk_ctl" 54
 }
-set late_end [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+# The late end is taken over the leaves within 25 ps of the median leaf: a leaf later than that
+# is an outlier, to be brought in where the tree is built, not followed. In the r32a study one
+# leaf at 570.9 ps drew eleven others up by a buffer each, and the AXI4-Lite write inputs, timed
+# from the divided clock's mean, missed setup by 36.5 ps.
+set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set median [lindex $means [expr {[llength $means] / 2}]]
+set late_end $median
+foreach leaf $leaves {
+    lassign $leaf net mean count
+    if {$mean - $median > 25.0} {
+        utl::warn FLW 63 [format "clk_ctl: %d registers on %s at %.1f ps, %.1f ps after the median leaf, not followed" \
+            $count [$net getName] $mean [expr {$mean - $median}]]
+        continue
+    }
+    set late_end [expr {max($late_end, $mean)}]
+}
 set target [expr {$late_end - 20.0}]
 set padded_leaves 0
 foreach leaf $leaves {

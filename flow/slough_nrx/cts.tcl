@@ -55,6 +55,38 @@ foreach inst [$block getInsts] {
     dict set partition_latency [$inst getName] $mean
 }
 
+# CLOCK DIVIDER
+# The divider's registers and their logic (u_clock_div, but for its gate) move into the crossbar
+# band, beside the point where the clock enters it, before the tree is built. Placed by the
+# global placer, they sat at the north end of the channel between the lane columns (r28: the
+# phase register at (258.7, 331.3) um), fed by a leaf buffer 120 um from its branch, and were the
+# latest sinks of the design (500.1 ps in r28, 521.9 ps in the r31 study, where they also set a
+# -8.8 ps hold from scan_in[3] into the phase register). The gate stays where the placer put it,
+# beside the register file that its divided clock drives. Detailed placement after the tree
+# legalizes them.
+set divider_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set divider_x [expr {([$divider_box xMin] + [$divider_box xMax]) / 2 - 8 * $dbu}]
+set divider_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= [[$block getDieArea] yMax] / 2} {
+        set divider_y [expr {max($divider_y, [$box yMax] + 3 * $dbu)}]
+    }
+}
+set divider_moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_clock_div/* $name] || [string match u_clock_div/u_gate/* $name]} continue
+    $inst setLocation [expr {int($divider_x - $divider_moved * $dbu)}] [expr {int($divider_y)}]
+    incr divider_moved
+}
+if {$divider_moved < 3} {
+    fail "the clock divider's registers were not found" 38
+}
+utl::info FLW 38 [format "clock divider: %d cells moved to (%.1f, %.1f) um" $divider_moved \
+    [expr {$divider_x / double($dbu)}] [expr {$divider_y / double($dbu)}]]
+
 # TOP TREE
 # The top's own registers and the register file's divider gate.
 # The slew target of 50 ps at SS keeps clock pins under the 60 ps that sign-off allows at TT.
@@ -407,6 +439,97 @@ foreach clock_root [list $clock_net $divided] {
             $name $before [pin_arrival $iterm] $target [llength $tried]]
     }
 }
+
+# LATE LEAVES
+# A leaf buffer can hang far from its branch. In the r32a study one leaf of the divided clock,
+# nine AXI4-Lite handshake registers at the north end of the channel between the lane columns,
+# hung from a branch buffer about 150 um away behind a repair buffer: at this stage its
+# registers read 581.5 ps against a mean of 515.4 ps for the gate's 257 registers, 584 ps after
+# routing, and the ECO's clock pass padded the other eleven leaves toward it, which cost the
+# AXI4-Lite write inputs 36.5 ps of setup. Each leaf of the tree builder (a buffer that drives
+# registers only) whose registers' mean lies more than 20 ps after the mean of its clock's top
+# registers is hung, like a far register, on the tree net that lands that mean nearest the
+# clock's: the four nearest nets in each 20 ps band ahead of it are tried, and the leaf stays
+# where it was unless one is nearer.
+proc leaf_registers {net} {
+    global partition_masters
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master in $partition_masters || [string match BUF* $master] || [string match ICG* $master]} {
+            return {}
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+set late_moved 0
+foreach clock_root [list $clock_net $divided] {
+    set target [mean_arrival [top_registers $clock_root]]
+    set nets [tree_nets $clock_root]
+    set late {}
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]] || \
+            [regexp {^(clktrunk|clkpad|clkfar)} [$buffer getName]]} continue
+        set registers [leaf_registers $net]
+        if {[llength $registers] == 0} continue
+        set mean [mean_arrival $registers]
+        if {$mean - $target > 20} {
+            lappend late [list $mean $net]
+        }
+    }
+    foreach entry [lsort -real -decreasing -index 0 $late] {
+        set net [lindex $entry 1]
+        set registers [leaf_registers $net]
+        set buffer [[$net getFirstOutput] getInst]
+        set input [$buffer findITerm A]
+        set original [$input getNet]
+        set before [mean_arrival $registers]
+        lassign [$buffer getLocation] x y
+        set bands {}
+        foreach candidate $nets {
+            if {$candidate eq $net || $candidate eq $original} continue
+            set candidate_driver [$candidate getFirstOutput]
+            set arrival [pin_arrival $candidate_driver]
+            if {$arrival < $target - 150 || $arrival > $target} continue
+            lassign [[$candidate_driver getInst] getLocation] cx cy
+            set band [expr {min(int(($target - $arrival) / 20.0), 7)}]
+            dict lappend bands $band [list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate]
+        }
+        set tried {}
+        dict for {band entries} $bands {
+            lappend tried {*}[lrange [lsort -integer -index 0 $entries] 0 3]
+        }
+        set best $original
+        set best_error [expr {abs($before - $target)}]
+        foreach candidate_entry $tried {
+            set candidate [lindex $candidate_entry 1]
+            $input disconnect
+            $input connect $candidate
+            update_clocks
+            set error [expr {abs([mean_arrival $registers] - $target)}]
+            if {$error < $best_error} {
+                set best $candidate
+                set best_error $error
+            }
+        }
+        $input disconnect
+        $input connect $best
+        update_clocks
+        if {$best ne $original} {
+            incr late_moved
+        }
+        utl::info FLW 59 [format "%d registers on %s, late: %.1f ps, now %.1f ps against a mean of %.1f ps (%d nets tried)" \
+            [llength $registers] [$buffer getName] $before [mean_arrival $registers] $target [llength $tried]]
+    }
+}
+utl::info FLW 62 "$late_moved late leaves hung on other tree nets"
 
 detailed_placement -max_displacement {300 300}
 update_clocks

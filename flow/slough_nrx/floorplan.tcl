@@ -147,7 +147,10 @@ puts "$removed rows taken out of the pin zones"
 # PINS
 # Streams on the west edge facing the head's stream pins, on M4. In a pin zone the M7 pins take
 # every second track if there is room, else every track, from the channel's middle outwards and
-# 0.5 um clear of the lanes. clk stands in the middle of the south row.
+# 0.5 um clear of the lanes. The channel lies east of the die's middle, since the head column
+# stands on the west side, so clk takes the channel's westmost M7 track at the south edge, the
+# nearest to the middle of that edge (the plan allows 10% of its width), and the other south
+# pins stand east of it.
 proc ports {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
@@ -178,10 +181,11 @@ set pin_low [expr {$channel_low + 0.5}]
 set pin_high [expr {$channel_high - 0.5}]
 set north [concat [ports s_axil_*] [ports irq] [ports ctl_phase]]
 set south [concat [ports rst_n] [ports scan_*]]
-set half [expr {[llength $south] / 2}]
-set south [concat [lrange $south 0 $half-1] clk [lrange $south $half end]]
 place_row $north [expr {$height - 0.2}] $pin_low $pin_high
-place_row $south 0.2 $pin_low $pin_high
+set clock_x [expr {0.032 + ceil(($pin_low - 0.032) / 0.064) * 0.064}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.2] -pin_size {0.032 0.4} -force_to_die_boundary
+puts [format "clk on M7 at %.3f um, %.3f um from the middle of the south edge" $clock_x [expr {$clock_x - $width / 2.0}]]
+place_row $south 0.2 [expr {$clock_x + 0.1}] $pin_high
 set west [concat [ports s_axis_*] [ports m_axis_*]]
 set_io_pin_constraint -pin_names $west -region left:[expr {$height / 2 - 60}]-[expr {$height / 2 + 60}]
 place_pins -hor_layers {M4} -ver_layers {M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
