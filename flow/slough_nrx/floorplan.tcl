@@ -149,7 +149,7 @@ puts "$removed rows taken out of the pin zones"
 # every second track if there is room, else every track, from the channel's middle outwards and
 # 0.5 um clear of the lanes. The channel lies east of the die's middle, since the head column
 # stands on the west side, so clk takes the channel's westmost M7 track at the south edge, the
-# nearest to the middle of that edge (the plan allows 10% of its width), and the other south
+# nearest to the middle of that edge (the floorplan check allows 10% of its width), and the other south
 # pins stand east of it.
 proc ports {pattern} {
     set names {}
