@@ -25,7 +25,10 @@ final databases, where every view was written and every check passed
 written again from the final databases were the same as those in the runs' own
 ``views/`` folders. The final databases of r30 are the same, DEF for DEF, as
 those of the r28 lane, the r27 head and the r28b top, on which the target had
-run before. The run column below names the release run. Earlier, the target ran on r14 and on a trial set from placed
+run before. In r33, the release run again in one ``make signoff`` on the
+same commit, the target's log and its GDS hierarchy report were the same as
+r30's but for the build folder's path. The run column below names the first
+release run. Earlier, the target ran on r14 and on a trial set from placed
 databases (``HANDOFF_STAGE=place``), where ``make handoff-fault`` caught every
 fault.
 
@@ -1004,17 +1007,22 @@ group fail.
 Clock
 -----
 
-The ``clk`` pin is on M7 in the middle of the south pin row, at the south end
-of the channel between the lane columns, and its wire runs up that channel to
-the crossbar band, where the root buffer stands. The pin is 46.6 um east of the
-south edge's middle. The top's router blocks M7 over the partitions, so the
-pins keep to the channel, which lies east of the middle because the head
-column takes the west side. The root drives a hub at the band's centre, between
+The ``clk`` pin is on M7 at the south end of the channel between the lane
+columns, and its wire runs up that channel to the crossbar band, where the
+root buffer stands. The top's router blocks M7 over the partitions, so the
+pins keep to the channel, which lies east of the die's middle because the head
+column takes the west side. In release 1.0 (r30) the pin stands in the middle
+of the south pin row, 46.6 um east of the south edge's middle; from r34 on it
+takes the channel's westmost M7 track, 42.0 um east of the middle, with the
+other south pins east of it. The root drives a hub at the band's centre, between
 the lanes' inner corners, and the hub drives one BUFx12 at each partition clock
 pin, with a middle stage on the way to the head. The top's own registers hang
 on a tree of their own from the same pin, whose root is moved up into the band
 beside the trunk's, and a register more than 30 um from its leaf buffer gets a
-buffer of its own. Inside each partition the tree is built from the
+buffer of its own. From r34 on, the clock divider's registers and logic move
+beside the clock's entry into the band before the tree is built, and a leaf
+whose registers' mean lies more than 20 ps after the mean of its clock's top
+registers is hung on a nearer tree net. Inside each partition the tree is built from the
 partition's clock pin to the clock gates and the free registers. Each copy of a
 clock gate drives its registers directly, late branches move up the tree and
 early leaves get delay buffers, and each SRAM clock pin joins the register tree
@@ -1024,7 +1032,10 @@ The tree stage balances the top's own registers against the partitions'
 registers, each taken as its clock pin's arrival plus the mean latency of its
 slow clock view, on estimated wires. After routing, the ECO's clock pass reads
 the extracted pins again and pads each partition pin that lies 15 ps or more
-behind the latest partition with delay buffers ahead of its last trunk buffer.
+behind the latest partition with delay buffers ahead of its last trunk buffer. It
+pads the ``clk_ctl`` leaves toward the late end of that clock's leaves; from
+r34 on, a leaf more than 25 ps after the median leaf is named and not
+followed.
 
 .. list-table::
    :header-rows: 1
@@ -1033,34 +1044,42 @@ behind the latest partition with delay buffers ahead of its last trunk buffer.
      - plan
      - flat on the routed levels, r14
      - flat on the routed levels, r28 and r30
+     - flat, r34 (the ``clk`` pin on the channel's westmost track)
    * - ``clk`` pin to a partition clock pin
      - at most 250 ps
      - 218.3 to 232.9 ps
      - 215.3 to 227.2 ps
+     - 215.1 to 240.7 ps
    * - partition clock pin to its registers and SRAMs
      - a window at most 60 ps wide
      - not read as a window
      - lanes 57.4 ps, head 66.5 ps wide
+     - lanes 57.4 to 57.5 ps, head 66.5 ps wide
    * - top registers, mean
      - the partitions' mean within 50 ps
      - 472.1 ps against 447.0 ps
      - 438.1 ps against 402.8 ps
+     - 440.6 ps against 407.8 ps
    * - insertion, ``clk``
      - at most 595 ps
      - 516.8 ps
      - 500.1 ps
+     - 494.0 ps
    * - insertion, ``clk_ctl``
      - at most 714 ps
      - 574.7 ps
      - 506.9 ps
+     - 509.4 ps
    * - skew, ``clk``
      - at most 100 ps
      - 122.5 ps
      - 142.9 ps
+     - 132.6 ps
    * - skew, ``clk_ctl``
      - at most 100 ps
      - 121.8 ps
      - 89.4 ps
+     - 86.4 ps
 
 Latency here is the midpoint of the early and the late arrival, and skew is
 the latest late arrival less the earliest early one, so it holds the 5%
