@@ -114,7 +114,11 @@ functional mode on the ``clk`` skew (132.6 ps) and the head's window
 240.7 ps). The worst hold at SS is the head's weight outputs into the
 station, +2.5 ps (``u_head/u_weights/wt_data_q[142]`` to
 ``u_station/data_q[142]``); the latest ``clk`` sink is now one of the
-crossbar's lane 2 write registers (494.0 ps), no longer the divider.
+crossbar's lane 2 write registers (494.0 ps), no longer the divider. With the
+divider now at the south side of the band, its phase register's path to the
+``ctl_phase`` port at the north edge is the worst setup path at TT
+(+152.9 ps, against +232.3 ps for the worst at TT in r30) and at FF; at SS it
+is not among the ten worst.
 
 r34 meets the ``clk`` pin's place with every flat setup and hold met and both
 clock skews at or below r30's. Its ``signoff run --release`` on the top, run

@@ -539,6 +539,28 @@ router's violation count.
      - 0
      - as r28
      - as r28
+   * - r33
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` again in a fresh clone of 25e3070 (tag v1.0) with an empty build folder, in one ``make`` (11:39 to 17:46); the r34 study ran beside it at the lowest priority
+     - ``signoff --release`` PASS at every level (lane and head 29 checks, top 30); own scripts as r30: flat timing fails on skew (142.9 ps) and the head's window, final-check on the ``clk`` pin's place, the rest pass; release 1.0 (tag v1.0) in one run
+     - as r30, the same final DEF at every level; +5.3 lane, +15.3 head, +49.5 top (``signoff``)
+     - 0
+     - +8.97 lane, +4.56 head, +6.35 top FF (``signoff``)
+     - 0
+     - 0
+     - as r30
+     - as r30
+   * - r34
+     - slough_nrx
+     - late leaves of the top's trees hung on nearer tree nets at the tree stage, and the ECO's clock pass no longer follows a ``clk_ctl`` leaf far after the median, on the r31 pin place and the r32a divider move (branch ``clkpin``, a84f4a3; on main as 9ef2dba), on the r28 lane and r27 head (from the tree stage)
+     - GDS, final-check PASS (``clk`` 42.0 um from the middle), flat timing FAIL (skew 132.6 ps, the head's window), setup and hold met; ``signoff --release`` PASS (30 checks); adopted
+     - +44.1 (final report); flat +17.3
+     - 0
+     - +23.6 SS, +4.1 FF (final report); flat +2.5 SS, +9.1 TT, +4.1 FF
+     - 0
+     - 0 (router)
+     - not read
+     - as r30
    * - r32b
      - slough_nrx
      - study: the clock divider's registers and logic moved beside the clock's entry into the band before the top's tree, on the released floorplan, on the r30 lane and head (from the tree stage)
@@ -592,7 +614,7 @@ column and the first routed top, with sign-off at every level), r12 (clock gate 
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
 and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
 (pins off the straps, SRAM clocks, the lane's select copies and the top's clock
-pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b). r06 is the same flow on the RTL with the
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b), r33 (the release run again, in one ``make``), r34 (late leaves hung nearer, with the ``clk`` pin in its window). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

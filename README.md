@@ -8,76 +8,82 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 (`slough_nrx`), one head partition (`nrx_head`) and four lane partitions
 (`nrx_lane`), with 19 SRAMs.
 
-![The assembled design (release run r30): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
+![The assembled design (release run r30, the same in r33): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
-Release 1.0 is tag `v1.0` on commit 25e3070, from the release run r30:
+Release 1.0 is tag `v1.0` on commit 25e3070. Its release run r33 is one
 `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit,
-begun with an empty build folder. Every level gives SIGNOFF PASS in
-`signoff run --release`: the lane and the head (29 checks each) and the top
-built on them (30 checks). The design as a whole is **not signed off**, because the
-project's own flat timing and floorplan checks still miss two targets. Flat
-timing across both levels meets setup and hold in both modes at SS, TT and FF,
-but misses the 100 ps clock skew with 142.9 ps: the top's own registers arrive
+begun with an empty build folder and run to its end without a restart
+(6 hours 7 minutes). Every level gives SIGNOFF PASS in `signoff run --release`:
+the lane and the head (29 checks each) and the top built on them (30
+checks). The design as a whole is **not signed off**, because the project's
+own flat timing and floorplan checks still miss targets. Flat timing across
+both levels meets setup and hold in both modes at SS, TT and FF, but misses
+the 100 ps clock skew with 142.9 ps, and the head's sinks span 66.5 ps behind
+its clock pin against the plan's 60 ps window. The top's own registers arrive
 35 ps after the partitions' and spread over 121.5 ps by themselves, and each
-partition's sinks span about 95 ps in the flat reading, where the 5% derates on
-the 200 ps to each partition pin take about 37 ps. The skew target has now been
-missed by five attempts, the best being 117.3 ps (r23 study). The floorplan
-check finds the `clk` pin 46.6 um from the middle of the south edge, at the end
-of the channel between the lane columns; two studies that moved it within the
-check's window are not adopted: r31 lost the flat hold, and r32a, which also
-moved the clock divider beside the clock's entry, held it but lost the divided
-clock's balance and setup into the register file. Every miss is
-listed in `signoff/pending` with its cause. The RTL is frozen (see the
-implementation plan) but for the lane's select copies, which the freeze allows
-for a path that the extracted report shows failing.
+partition's sinks span about 95 ps in the flat reading, where the 5% derates
+on the 200 ps to each partition pin take about 37 ps. The floorplan check
+finds the release's `clk` pin 46.6 um from the middle of the south edge, at
+the end of the channel between the lane columns, against 10% of the edge.
+Every level of r33 came out the same as the first release run r30 on the same
+commit, final DEF for DEF; r30 was finished by later makes after the
+out-of-memory killer stopped it (the r30 and r33 run records).
 
-The release run did not go through in one `make`: the out-of-memory killer
-stopped the head's detailed route while a study ran beside it, and the head
-and the top were then built by `make head` and `make top` in the same clone
-and folder, and a second `make signoff SIGNOFF_FLAGS=--release` there ran the
-three `signoff` runs, the hand-off and the own scripts on them (the r30 run
-record). Every level came out the same as the r28 lane, the r27 head and the
-r28b top, final DEF for DEF.
+After the release, main (from 9ef2dba) puts the `clk` pin on the channel's
+westmost track, 42.0 um from the middle, moves the clock divider beside the
+clock's entry, and hangs late leaves of the top's trees on nearer tree nets.
+Its top (r34, on the same partitions as the release) passes the floorplan
+check and `signoff run --release` (30 checks), and meets flat setup and hold at
+every corner with the `clk` skew at 132.6 ps; this was the third attempt at
+the pin's place (r31, r32a, r34), and the next release run takes it. The skew
+target has now been missed by six attempts, the best being 117.3 ps (r23
+study), and the head's window stays at 66.5 ps. Every miss is listed in
+`signoff/pending` with its cause. The RTL is frozen (see the implementation
+plan) but for the lane's select copies, which the freeze allows for a path
+that the extracted report shows failing.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty,
 with scan flops and clock gates in. Every figure below is from the release run
-r30 on commit 25e3070. Level figures are from its `signoff --release` runs on
-extracted parasitics; flat figures from its `make flat-timing` on all final
-netlists and SPEF; the others from the own script named. Figures marked (est.)
+r33 on commit 25e3070 (tag `v1.0`), where r30 on the same commit gave the same
+figures; where main's top (r34, commit 9ef2dba, on the same partitions) differs,
+its figure follows. Level figures are from the `signoff --release` runs on
+extracted parasitics; flat figures from `make flat-timing` on all final
+netlists and SPEF (for r34, the same script, one corner a process); the others
+from the own script named. Figures marked (est.)
 rest on the typical-only SRAM model. Earlier figures are in `runs/runs.rst`
 and the run records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS at every level | lane, head and top pass, with the release bars (29, 29 and 30 checks) | r30 |
-| setup, 888.9 ps clock | no negative slack | lane +5.3 ps, head +15.3 ps, top +49.5 ps (`signoff`) | r30 |
-| hold | no negative slack | lane +8.97 ps, head +4.56 ps, top +6.35 ps (`signoff`, FF) | r30 |
-| flat timing, both modes | setup and hold met | setup +17.5 ps (SS); hold +4.4 ps (SS), +6.1 ps (TT), +3.2 ps (FF) | r30, `make flat-timing` |
-| insertion delay | 595 ps (714 ps on `clk_ctl`) | `clk` 500.1 ps, `clk_ctl` 506.9 ps (flat, SS) | r30, `make flat-timing` |
-| skew | 100 ps | **`clk` 142.9 ps** (best 117.3 ps, r23 study); `clk_ctl` 89.4 ps | r30, `make flat-timing` |
-| clock window inside a partition | at most 60 ps wide, derates included (plan) | lanes 57.4 ps, **head 66.5 ps** | r30, `make flat-timing` |
-| clock pin slew at TT | at most 60 ps | lane 41.3 ps, head 43.5 ps, top 31.5 ps (`signoff`) | r30 |
-| routing, DRC, LVS | no violation | pass at every level (`signoff`); the top's repair stage removes two grid via arrays that failed DRC in its first run (r28) | r30 |
-| global routing overflow | none | 0 at every level | r30 |
-| static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.) | r30 |
-| power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.) | r30 |
-| tile time | at most 93,750 cycles | 85,656 cycles | r30, the bench's `workload` run in `signoff` |
-| six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | r30, the bench's `workload` run in `signoff` |
-| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r30, `make latency-netlist` |
-| halo write | at most 5 cycles | 3 cycles on the final netlists | r30, `make latency-netlist` |
-| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r30, `make latency-netlist` |
-| scan | full scan, every chain shifts | 24 chains through the top and 4 in each partition shift on the final netlists | r30, `make scan-shift SCAN_STAGE=6_final` |
-| cells | about 122,000 (the specification's estimate) | 325,569 synthesized: lane 59,941 (x4), head 80,514, top 5,291 | r30 (`signoff`) |
-| utilization, lane / head | 52% / 54% | 52.6% / 54.3% | r30, `make final-check` |
-| die area | lane 24,112, head 26,337, top 156,765 um2 | 24,111.8, 26,336.4 and 156,764.2 um2 | r30 (`signoff` goals) |
-| SLVT share | at most 25% | lane 1.9%, head 1.6%, top 0.7% | r30, `make final-check` |
-| outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r30, `make final-check` |
-| channels | at most 12 um | 10.368 um, all four | r30, `make final-check` |
-| clock pin | middle of the south edge | **46.6 um east of the middle** (the check allows 10% of the edge) | r30, `make final-check` |
-| coverage | 90% of lines and branches | lane 100% and 99.5%, head 100% and 100%, top 100% and 99.3% (`signoff`) | r30 |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 93.3% and 100%, head 100% and 95%, top 93.3% and 100% (`signoff`) | r30 |
+| `signoff` verdict | SIGNOFF PASS at every level | lane, head and top pass, with the release bars (29, 29 and 30 checks); main's top passes too (r34) | r33; r34 |
+| setup, 888.9 ps clock | no negative slack | lane +5.3 ps, head +15.3 ps, top +49.5 ps (`signoff`); main's top +44.1 ps | r33; r34 |
+| hold | no negative slack | lane +8.97 ps, head +4.56 ps, top +6.35 ps (`signoff`, FF); main's top +4.11 ps | r33; r34 |
+| flat timing, both modes | setup and hold met | setup +17.5 ps (SS); hold +4.4 ps (SS), +6.1 ps (TT), +3.2 ps (FF); main: setup +17.3 ps, hold +2.5, +9.1 and +4.1 ps | r33, `make flat-timing`; r34 |
+| insertion delay | 595 ps (714 ps on `clk_ctl`) | `clk` 500.1 ps, `clk_ctl` 506.9 ps (flat, SS); main: 494.0 ps and 509.4 ps | r33, `make flat-timing`; r34 |
+| skew | 100 ps | **`clk` 142.9 ps** (best 117.3 ps, r23 study); `clk_ctl` 89.4 ps; main: **`clk` 132.6 ps**, `clk_ctl` 86.4 ps | r33, `make flat-timing`; r34 |
+| clock window inside a partition | at most 60 ps wide, derates included (plan) | lanes 57.4 ps, **head 66.5 ps** | r33, `make flat-timing` |
+| clock pin slew at TT | at most 60 ps | lane 41.3 ps, head 43.5 ps, top 31.5 ps (`signoff`); main's top 28.5 ps | r33; r34 |
+| routing, DRC, LVS | no violation | pass at every level (`signoff`); the top's repair stage removes two grid via arrays that failed DRC in its first run (r28) | r33 |
+| global routing overflow | none | 0 at every level | r33 |
+| static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.); main's top 0.82% | r33; r34 |
+| power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.); main 235.5 mW | r33; r34 |
+| tile time | at most 93,750 cycles | 85,656 cycles | r33, the bench's `workload` run in `signoff` |
+| six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | r33, the bench's `workload` run in `signoff` |
+| head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r33, `make latency-netlist` |
+| halo write | at most 5 cycles | 3 cycles on the final netlists | r33, `make latency-netlist` |
+| weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r33, `make latency-netlist` |
+| scan | full scan, every chain shifts | 24 chains through the top and 4 in each partition shift on the final netlists | r33, `make scan-shift SCAN_STAGE=6_final` |
+| cells | about 122,000 (the specification's estimate) | 325,569 synthesized: lane 59,941 (x4), head 80,514, top 5,291 | r33 (`signoff`) |
+| utilization, lane / head | 52% / 54% | 52.6% / 54.3% | r33, `make final-check` |
+| die area | lane 24,112, head 26,337, top 156,765 um2 | 24,111.8, 26,336.4 and 156,764.2 um2 | r33 (`signoff` goals) |
+| SLVT share | at most 25% | lane 1.9%, head 1.6%, top 0.7%; main's top 0.8% | r33, `make final-check`; r34 |
+| outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r33, `make final-check` |
+| channels | at most 12 um | 10.368 um, all four | r33, `make final-check` |
+| clock pin | middle of the south edge | **46.6 um east of the middle** (the check allows 10% of the edge); main: 42.0 um, passes | r33, `make final-check`; r34 |
+| coverage | 90% of lines and branches | lane 100% and 99.5%, head 100% and 100%, top 100% and 99.3% (`signoff`) | r33 |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 93.3% and 100%, head 100% and 95%, top 93.3% and 100% (`signoff`) | r33 |
 
 The cell count is 2.7 times the specification's estimate, and within the
 plan's corrected sizes (lane about 60,000, head about 81,000, top about 6,000
@@ -101,7 +107,7 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make verify` | the RTL part of the above |
 | `make lane`, `make head` | one partition to GDS, its timing report with extracted parasitics and its views |
 | `make top` | the top to GDS on the partitions' views |
-| `make signoff` | every level from the RTL to GDS, `signoff run` at every level, the hand-off views and the own scripts on the final databases, overlapped where their inputs allow (about five and a half hours at 8 threads a flow run); each step's verdict is in `build/signoff_status` |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at every level, the hand-off views and the own scripts on the final databases, overlapped where their inputs allow (6 hours 7 minutes at 8 threads a flow run in r33); each step's verdict is in `build/signoff_status` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars in every `signoff run` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
 | `make bumps` | the top's bump feed points for the IR-drop analysis |
@@ -114,7 +120,11 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 `make signoff` needs the machine to itself. In its partition phase the head's
 detailed route (13.4 GB) and the lane's ECO (12.3 GB) run side by side, and
 the top's `signoff` run takes about 16 GB more; on a 47 GB machine with no
-swap, a study run beside it had the head's router killed (r30).
+swap, a study run beside it had the head's router killed (r30). In r33 the
+r34 study's runs went beside it at the lowest CPU priority and first in line
+for the out-of-memory killer, and the release run went through; its own
+scripts, one after another beside the top's `signoff` run, end it (about
+115 minutes after the top is built).
 
 Results land in `build/`, which is never committed. The flow stages keep a
 database each (`build/LEVEL/*.odb`) and a stamp beside it
