@@ -228,24 +228,39 @@ proc route_touched {} {
     global block build pass
     set log $build/logs/6_4_eco_$pass.log
     for {set attempt 0} {$attempt < 6} {incr attempt} {
+        # The pin is read from this attempt's part of the log alone: the r33 lane's hold pass
+        # read the last 300 lines, found the pin of the attempt before, and spent two of its
+        # six attempts on a net that had already lost its wires.
+        set start [expr {[file exists $log] ? [file size $log] : 0}]
         if {![catch {detailed_route -output_drc $build/reports/6_4_${pass}_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
             return
         }
-        if {![file exists $log] ||
-            ![regexp {Pin (\S+) does not have access point} [exec tail -300 $log] -> pin]} {
+        set text ""
+        if {[file exists $log]} {
+            set file [open $log r]
+            seek $file $start
+            set text [read $file]
+            close $file
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {[llength $pins] == 0} {
             route_all $message
             return
         }
+        set pin [lindex $pins end]
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
             fail "detailed routing failed on $pin, which the database does not hold" 44
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        utl::warn FLW 45 "$pin has no access point: [$net getName] is routed again"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        # A net that has already lost its wires gains nothing from another attempt.
+        if {[$net getWire] eq "NULL"} {
+            route_all "$pin has no access point, and its net [$net getName] has no wires left"
+            return
         }
+        utl::warn FLW 45 "$pin has no access point: [$net getName] is routed again"
+        odb::dbWire_destroy [$net getWire]
     }
     fail "detailed routing failed after $attempt attempts" 44
 }

@@ -11,7 +11,9 @@
 SIGNOFF_LEVELS := nrx_lane nrx_head slough_nrx
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-SIGNOFF_TOP_CORES ?= 8
+# The top's run ends the make. Its DRC windows took the last hour of r33's run at 8 cores,
+# with the machine's other cores mostly idle once the own scripts had ended.
+SIGNOFF_TOP_CORES ?= 12
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 OWN_CHECKS := handoff final-check bumps-check scan-shift four-state-netlist flat-timing latency-netlist
@@ -44,15 +46,21 @@ signoff-nrx_head: head
 signoff-slough_nrx: top | signoff-nrx_lane signoff-nrx_head
 	$(call signoff_step,slough_nrx,$(SIGNOFF_TOP_CORES))
 
-# The hand-off views and the own scripts, one after another, each with its status.
+# The hand-off views and the own scripts, each with its status. The short ones run first, one
+# after another; the long ones (scan shift 54 minutes, flat timing 31, the latency bench 18 and
+# the four-state run 1 in r33, each alone in its work folder) then run side by side, about six
+# cores in all, beside the top's signoff run. One after another they took 115 minutes in r33.
+OWN_CHECKS_FIRST := handoff final-check bumps-check
+OWN_CHECKS_BESIDE := $(filter-out $(OWN_CHECKS_FIRST),$(OWN_CHECKS))
+# $(call own_check,CHECK) runs one check into its log and leaves its status.
+own_check = extra=$$([ $(1) = scan-shift ] && echo SCAN_STAGE=6_final); \
+	    $(MAKE) --no-print-directory $(1) $$extra > $(BUILD)/signoff_own_$(1).log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/$(1); \
+	    echo "$(1): exit $$(cat $(SIGNOFF_STATUS)/$(1))"
 signoff-own: lane head top
 	@mkdir -p $(SIGNOFF_STATUS)
-	@for check in $(OWN_CHECKS); do \
-	    extra=$$([ $$check = scan-shift ] && echo SCAN_STAGE=6_final); \
-	    $(MAKE) --no-print-directory $$check $$extra > $(BUILD)/signoff_own_$$check.log 2>&1; \
-	    echo $$? > $(SIGNOFF_STATUS)/$$check; \
-	    echo "$$check: exit $$(cat $(SIGNOFF_STATUS)/$$check)"; \
-	done
+	@$(foreach check,$(OWN_CHECKS_FIRST),$(call own_check,$(check));)
+	@$(foreach check,$(OWN_CHECKS_BESIDE),( $(call own_check,$(check)) ) & ) wait
 
 # The three signoff runs one after another on levels already built, partitions first.
 signoff-runs:

@@ -123,8 +123,9 @@ the top's `signoff` run takes about 16 GB more; on a 47 GB machine with no
 swap, a study run beside it had the head's router killed (r30). In r33 the
 r34 study's runs went beside it at the lowest CPU priority and first in line
 for the out-of-memory killer, and the release run went through; its own
-scripts, one after another beside the top's `signoff` run, end it (about
-115 minutes after the top is built).
+scripts, one after another beside the top's `signoff` run, ended it (about
+115 minutes after the top was built). Since then the long own scripts run
+side by side and the top's `signoff` run takes 12 cores.
 
 Results land in `build/`, which is never committed. The flow stages keep a
 database each (`build/LEVEL/*.odb`) and a stamp beside it
