@@ -55,7 +55,7 @@ change no port and are caught by white-box checks.
      - bench runs ``edges`` and ``powerup`` (random start state); on the
        netlists, sign-off's gatesim check (the bench from three random starts
        and from all ones, passed at every level in the release runs r30 and
-       r33) and
+       r33, and in r35 on main) and
        the latency bench's stalls run from a random start state
    * - R4
      - Embedding and LLR need 1,664 weight bits every 4 cycles, and the weight

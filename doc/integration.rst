@@ -1044,7 +1044,7 @@ followed.
      - plan
      - flat on the routed levels, r14
      - flat on the routed levels, r28 and r30
-     - flat, r34 (the ``clk`` pin on the channel's westmost track)
+     - flat, r34 and r35 (the ``clk`` pin on the channel's westmost track)
    * - ``clk`` pin to a partition clock pin
      - at most 250 ps
      - 218.3 to 232.9 ps

@@ -561,6 +561,17 @@ router's violation count.
      - 0 (router)
      - not read
      - as r30
+   * - r35
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of main at 40ada01 (the r34 flow, the own scripts side by side, the ECO route's access-point fix), its build folder a copy of r33's: stages kept where their inputs matched by content, both partitions built again from the ECO stage and the top from synthesis (18:16 to 22:34)
+     - ``signoff --release`` PASS at every level (lane and head 29 checks, top 30); own scripts: flat timing fails on skew (132.6 ps) and the head's window, final-check and the rest pass; every final DEF the same as r33's (partitions) and r34's (top)
+     - +5.3 lane, +15.3 head, +44.1 top (``signoff``); flat +17.3
+     - 0
+     - +8.97 lane, +4.56 head, +4.11 top FF (``signoff``); flat +2.5 SS, +9.1 TT, +4.1 FF
+     - 0
+     - 0
+     - as r33 (lane, head), r34 (top)
+     - as r33 and r34
    * - r32b
      - slough_nrx
      - study: the clock divider's registers and logic moved beside the clock's entry into the band before the top's tree, on the released floorplan, on the r30 lane and head (from the tree stage)
@@ -614,7 +625,7 @@ column and the first routed top, with sign-off at every level), r12 (clock gate 
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
 and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
 (pins off the straps, SRAM clocks, the lane's select copies and the top's clock
-pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b), r33 (the release run again, in one ``make``), r34 (late leaves hung nearer, with the ``clk`` pin in its window). r06 is the same flow on the RTL with the
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b), r33 (the release run again, in one ``make``), r34 (late leaves hung nearer, with the ``clk`` pin in its window), r35 (``make signoff`` on main). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

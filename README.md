@@ -8,7 +8,7 @@ per resource element. It is built in ASAP7 at 1.125 GHz as one top level
 (`slough_nrx`), one head partition (`nrx_head`) and four lane partitions
 (`nrx_lane`), with 19 SRAMs.
 
-![The assembled design (release run r30, the same in r33): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
+![The assembled design (main, r35): the head column (green) on the west side, the four lanes (blue) with their SRAMs (orange), and the top's own cells in the crossbar band between them; made by `make overview`](runs/pictures/overview.png)
 
 Release 1.0 is tag `v1.0` on commit 25e3070. Its release run r33 is one
 `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit,
@@ -35,7 +35,16 @@ clock's entry, and hangs late leaves of the top's trees on nearer tree nets.
 Its top (r34, on the same partitions as the release) passes the floorplan
 check and `signoff run --release` (30 checks), and meets flat setup and hold at
 every corner with the `clk` skew at 132.6 ps; this was the third attempt at
-the pin's place (r31, r32a, r34), and the next release run takes it. The skew
+the pin's place (r31, r32a, r34). r35 is one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of main at 40ada01, whose build
+folder began as a copy of r33's, so that the stages whose inputs were the
+same by content were kept and the rest (both partitions from the ECO stage
+on, the top from synthesis) were built again; it ran 4 hours 18 minutes.
+Every level gives SIGNOFF PASS with the release bars, and every own script
+passes but flat timing, which fails on the `clk` skew (132.6 ps) and the
+head's window alone; every final DEF is the release's (partitions) and r34's
+(top). The next release run takes main from an empty build folder (about
+5 hours 15 minutes, estimated from r33 and r35). The skew
 target has now been missed by six attempts, the best being 117.3 ps (r23
 study), and the head's window stays at 66.5 ps. Every miss is listed in
 `signoff/pending` with its cause. The RTL is frozen (see the implementation
@@ -47,28 +56,28 @@ that the extracted report shows failing.
 Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty,
 with scan flops and clock gates in. Every figure below is from the release run
 r33 on commit 25e3070 (tag `v1.0`), where r30 on the same commit gave the same
-figures; where main's top (r34, commit 9ef2dba, on the same partitions) differs,
-its figure follows. Level figures are from the `signoff --release` runs on
+figures; where main (r35, commit 40ada01, one `make signoff`) differs, its
+figure follows. Level figures are from the `signoff --release` runs on
 extracted parasitics; flat figures from `make flat-timing` on all final
-netlists and SPEF (for r34, the same script, one corner a process); the others
+netlists and SPEF; the others
 from the own script named. Figures marked (est.)
 rest on the typical-only SRAM model. Earlier figures are in `runs/runs.rst`
 and the run records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS at every level | lane, head and top pass, with the release bars (29, 29 and 30 checks); main's top passes too (r34) | r33; r34 |
-| setup, 888.9 ps clock | no negative slack | lane +5.3 ps, head +15.3 ps, top +49.5 ps (`signoff`); main's top +44.1 ps | r33; r34 |
-| hold | no negative slack | lane +8.97 ps, head +4.56 ps, top +6.35 ps (`signoff`, FF); main's top +4.11 ps | r33; r34 |
-| flat timing, both modes | setup and hold met | setup +17.5 ps (SS); hold +4.4 ps (SS), +6.1 ps (TT), +3.2 ps (FF); main: setup +17.3 ps, hold +2.5, +9.1 and +4.1 ps | r33, `make flat-timing`; r34 |
-| insertion delay | 595 ps (714 ps on `clk_ctl`) | `clk` 500.1 ps, `clk_ctl` 506.9 ps (flat, SS); main: 494.0 ps and 509.4 ps | r33, `make flat-timing`; r34 |
-| skew | 100 ps | **`clk` 142.9 ps** (best 117.3 ps, r23 study); `clk_ctl` 89.4 ps; main: **`clk` 132.6 ps**, `clk_ctl` 86.4 ps | r33, `make flat-timing`; r34 |
-| clock window inside a partition | at most 60 ps wide, derates included (plan) | lanes 57.4 ps, **head 66.5 ps** | r33, `make flat-timing` |
-| clock pin slew at TT | at most 60 ps | lane 41.3 ps, head 43.5 ps, top 31.5 ps (`signoff`); main's top 28.5 ps | r33; r34 |
+| `signoff` verdict | SIGNOFF PASS at every level | lane, head and top pass, with the release bars (29, 29 and 30 checks); main passes at every level too (r35) | r33; r35 |
+| setup, 888.9 ps clock | no negative slack | lane +5.3 ps, head +15.3 ps, top +49.5 ps (`signoff`); main's top +44.1 ps | r33; r35 |
+| hold | no negative slack | lane +8.97 ps, head +4.56 ps, top +6.35 ps (`signoff`, FF); main's top +4.11 ps | r33; r35 |
+| flat timing, both modes | setup and hold met | setup +17.5 ps (SS); hold +4.4 ps (SS), +6.1 ps (TT), +3.2 ps (FF); main: setup +17.3 ps, hold +2.5, +9.1 and +4.1 ps | r33, `make flat-timing`; r35 |
+| insertion delay | 595 ps (714 ps on `clk_ctl`) | `clk` 500.1 ps, `clk_ctl` 506.9 ps (flat, SS); main: 494.0 ps and 509.4 ps | r33, `make flat-timing`; r35 |
+| skew | 100 ps | **`clk` 142.9 ps** (best 117.3 ps, r23 study); `clk_ctl` 89.4 ps; main: **`clk` 132.6 ps**, `clk_ctl` 86.4 ps | r33, `make flat-timing`; r35 |
+| clock window inside a partition | at most 60 ps wide, derates included (plan) | lanes 57.4 ps, **head 66.5 ps**; main the same | r33, `make flat-timing`; r35 |
+| clock pin slew at TT | at most 60 ps | lane 41.3 ps, head 43.5 ps, top 31.5 ps (`signoff`); main's top 28.5 ps | r33; r35 |
 | routing, DRC, LVS | no violation | pass at every level (`signoff`); the top's repair stage removes two grid via arrays that failed DRC in its first run (r28) | r33 |
 | global routing overflow | none | 0 at every level | r33 |
-| static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.); main's top 0.82% | r33; r34 |
-| power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.); main 235.5 mW | r33; r34 |
+| static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.); main's top 0.82% | r33; r35 |
+| power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.); main 235.5 mW | r33; r35 |
 | tile time | at most 93,750 cycles | 85,656 cycles | r33, the bench's `workload` run in `signoff` |
 | six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | r33, the bench's `workload` run in `signoff` |
 | head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r33, `make latency-netlist` |
@@ -78,10 +87,10 @@ and the run records.
 | cells | about 122,000 (the specification's estimate) | 325,569 synthesized: lane 59,941 (x4), head 80,514, top 5,291 | r33 (`signoff`) |
 | utilization, lane / head | 52% / 54% | 52.6% / 54.3% | r33, `make final-check` |
 | die area | lane 24,112, head 26,337, top 156,765 um2 | 24,111.8, 26,336.4 and 156,764.2 um2 | r33 (`signoff` goals) |
-| SLVT share | at most 25% | lane 1.9%, head 1.6%, top 0.7%; main's top 0.8% | r33, `make final-check`; r34 |
+| SLVT share | at most 25% | lane 1.9%, head 1.6%, top 0.7%; main's top 0.8% | r33, `make final-check`; r35 |
 | outline | within 1.2:1 | 432.000 x 362.880 um (1.190:1) | r33, `make final-check` |
 | channels | at most 12 um | 10.368 um, all four | r33, `make final-check` |
-| clock pin | middle of the south edge | **46.6 um east of the middle** (the check allows 10% of the edge); main: 42.0 um, passes | r33, `make final-check`; r34 |
+| clock pin | middle of the south edge | **46.6 um east of the middle** (the check allows 10% of the edge); main: 42.0 um, passes | r33, `make final-check`; r35 |
 | coverage | 90% of lines and branches | lane 100% and 99.5%, head 100% and 100%, top 100% and 99.3% (`signoff`) | r33 |
 | mutants | 85% of 30, 70% of 20 in control logic | lane 93.3% and 100%, head 100% and 95%, top 93.3% and 100% (`signoff`) | r33 |
 
@@ -107,7 +116,7 @@ Yosys, KLayout, Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make verify` | the RTL part of the above |
 | `make lane`, `make head` | one partition to GDS, its timing report with extracted parasitics and its views |
 | `make top` | the top to GDS on the partitions' views |
-| `make signoff` | every level from the RTL to GDS, `signoff run` at every level, the hand-off views and the own scripts on the final databases, overlapped where their inputs allow (6 hours 7 minutes at 8 threads a flow run in r33); each step's verdict is in `build/signoff_status` |
+| `make signoff` | every level from the RTL to GDS, `signoff run` at every level, the hand-off views and the own scripts on the final databases, overlapped where their inputs allow (6 hours 7 minutes at 8 threads a flow run in r33, from an empty build folder; 4 hours 18 minutes in r35, which began with the partitions routed); each step's verdict is in `build/signoff_status` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars in every `signoff run` |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
 | `make bumps` | the top's bump feed points for the IR-drop analysis |
@@ -125,7 +134,8 @@ r34 study's runs went beside it at the lowest CPU priority and first in line
 for the out-of-memory killer, and the release run went through; its own
 scripts, one after another beside the top's `signoff` run, ended it (about
 115 minutes after the top was built). Since then the long own scripts run
-side by side and the top's `signoff` run takes 12 cores.
+side by side and the top's `signoff` run takes 12 cores: in r35 they ended 69
+minutes after the top was built.
 
 Results land in `build/`, which is never committed. The flow stages keep a
 database each (`build/LEVEL/*.odb`) and a stamp beside it
