@@ -80,7 +80,10 @@ Flat timing is the same as r34's, figure for figure::
       SS func: inside u_head 66.5 ps wide (mean 211.6 ps), at most 60
       SS func: clk skew 132.6 ps, at most 100
 
-The make's own summary is in ``runs/excerpts/r35_make_signoff.txt``.
+The make's own summary is in ``runs/excerpts/r35_make_signoff.txt``, the
+three ``signoff`` runs' verdict lines in ``r35_lane_release_signoff.txt``,
+``r35_head_release_signoff.txt`` and ``r35_top_release_signoff.txt``, and the
+flat timing summary in ``r35_flat_timing.txt`` (all in ``runs/excerpts``).
 
 Reading
 -------
