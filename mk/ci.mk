@@ -66,4 +66,5 @@ floorplan-check: $(BUILD)/nrx_lane/5_3_detail.odb
 	grep -E '^(PASS|FAIL|SKIP|N/A)' $(BUILD)/nrx_lane/floorplan_check.log
 
 ci-scan: $(BUILD)/nrx_lane/5_3_detail.odb
+	$(MAKE) --no-print-directory scan-cone-case
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVELS=nrx_lane

@@ -1,13 +1,14 @@
 # OWN SIMULATIONS
 # Four-state reset run of the whole block and scan shift through the partitions' chains, and at
 # sign-off through all 24 chains of the top.
-# Each has a fault target that plants one defect in a scratch copy and must see it caught.
+# Each has a fault target that plants one defect in a scratch copy and must see it caught; the
+# scan shift has two, a chain link moved and one scan flop's SE tied low.
 OWN_SIMS := $(BUILD)/own_sims
 SCAN_LEVELS := nrx_lane nrx_head
 # The placed databases in CI, the routed ones (SCAN_STAGE=6_final) at sign-off
 SCAN_STAGE ?= 5_3_detail
-# The top links the partitions' final netlists and shifts all 24 chains in one run of about half
-# an hour, which is too long for CI, so scan-shift runs it only with SCAN_STAGE=6_final.
+# The top links the partitions' final netlists, which CI does not build, so scan-shift shifts its
+# 24 chains only with SCAN_STAGE=6_final.
 SCAN_FINAL_LEVELS := slough_nrx
 SCAN_RUN_LEVELS = $(SCAN_LEVELS) $(if $(filter 6_final,$(SCAN_STAGE)),$(SCAN_FINAL_LEVELS))
 
@@ -31,6 +32,19 @@ scan-shift:
 	done
 
 scan-shift-fault:
-	@for level in $(SCAN_LEVELS) $(SCAN_FINAL_LEVELS); do \
-	    scripts/scan_shift/run_scan.sh $$level fault || exit 1; \
-	done
+	@for level in $(SCAN_LEVELS) $(SCAN_FINAL_LEVELS); do for mode in fault enable; do \
+	    scripts/scan_shift/run_scan.sh $$level $$mode || exit 1; \
+	done; done
+
+# The shift cone on a toy level and partition (tests/cases/scan_cone): the instances it keeps
+# must be those listed there, with the gates that feed only D pins left out.
+SCAN_CONE_CASE := tests/cases/scan_cone
+.PHONY: scan-cone-case
+scan-cone-case:
+	@mkdir -p $(OWN_SIMS)/scan_cone
+	python3 scripts/scan_shift/make_cells.py --scan-enable-check --out $(OWN_SIMS)/scan_cone/cells.v \
+	    $(SCAN_CONE_CASE)/top.v $(SCAN_CONE_CASE)/part.v
+	python3 scripts/scan_shift/scan_cone.py --models $(OWN_SIMS)/scan_cone/cells.v \
+	    --partition $(SCAN_CONE_CASE)/part.v=$(OWN_SIMS)/scan_cone/part.v --list $(OWN_SIMS)/scan_cone/kept.txt \
+	    $(SCAN_CONE_CASE)/top.v $(OWN_SIMS)/scan_cone/top.v
+	diff $(SCAN_CONE_CASE)/kept.txt $(OWN_SIMS)/scan_cone/kept.txt

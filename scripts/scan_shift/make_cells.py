@@ -127,7 +127,7 @@ def expression(function, names):
     return " ".join(out).replace("( ", "(").replace(" )", ")").replace("~ ", "~")
 
 
-def model(cell):
+def model(cell, scan_enable_check=False):
     name = cell["name"]
     pins = cell["pins"]
     inputs = sorted(pin for pin, info in pins.items() if info["direction"] == "input")
@@ -159,8 +159,19 @@ def model(cell):
             raise ValueError(f"{name}: clock '{clock}' is not a single pin")
         edge = "negedge " + clock[1:] if clock.startswith("!") else "posedge " + clock
         state, inverse = ff["states"]
-        lines += [f"    reg {state};", "", f"    always @({edge})",
-                  f"        {state} <= {expression(ff['next_state'], {})};", ""]
+        lines += [f"    reg {state};", ""]
+        if scan_enable_check and "SE" in inputs and "SI" in inputs:
+            # The scan shift's cone-reduced netlists leave D open (scan_cone.py), which holds
+            # only while every clock edge finds SE at 1.
+            lines += [f"    always @({edge}) begin",
+                      "        if (SE !== 1'b1) begin",
+                      '            $display("SCAN FAIL scan enable %b at a clock edge of %m", SE);',
+                      '            $fatal(1, "scan enable not 1");',
+                      "        end",
+                      f"        {state} <= {expression(ff['next_state'], {})};",
+                      "    end", ""]
+        else:
+            lines += [f"    always @({edge})", f"        {state} <= {expression(ff['next_state'], {})};", ""]
         for pin in outputs:
             lines.append(f"    assign {pin} = {expression(pins[pin]['function'], {inverse: '~' + state})};")
     else:
@@ -191,6 +202,8 @@ def main():
     parser.add_argument("--check", help="only check that this model file covers the netlists")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--macros", default="fakeram_256x128,fakeram_256x64")
+    parser.add_argument("--scan-enable-check", action="store_true",
+                        help="scan flops fail the run at a clock edge with SE other than 1")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -221,7 +234,7 @@ def main():
         parts += [f"module {name};", "endmodule", ""]
     try:
         for name in logic:
-            parts.append(model(cells[name]))
+            parts.append(model(cells[name], args.scan_enable_check))
     except ValueError as error:
         sys.exit(f"make_cells: {error}")
     parts.append("/* verilator lint_on MULTITOP */")

@@ -13,7 +13,7 @@ fail() {
 }
 
 case $mode in
-    clean | fault) ;;
+    clean | fault | enable) ;;
     *) fail "unknown mode $mode" ;;
 esac
 work=$root/build/own_sims/scan_shift/$level/$mode
@@ -29,14 +29,18 @@ SCAN_DB=$database SCAN_NETLIST=$netlist openroad -exit -no_init -threads 1 $scri
 
 # PARTITIONS
 # The top's netlist holds the partitions as blocks. Their final netlists are linked in, so the
-# top's chains 4 to 23 are shifted through every partition flop. That flat run takes about half
-# an hour, hence its longer limit.
+# top's chains 4 to 23 are shifted through every partition flop.
+# LIMITS
+# About four times the simulation's wall time: 53 s for the lane's and 71 s for the head's
+# chains on their placed databases with the machine otherwise idle (r36). The top's limit is
+# set from the sum of its partitions' and its own cones, about 7 minutes. A run thus ends
+# within half of its limit on a machine half as fast or twice as busy.
 partitions=()
-limit=${SCAN_TIMEOUT:-900}
+limit=${SCAN_TIMEOUT:-300}
 if [ "$level" = slough_nrx ]; then
     partitions=(nrx_head="${SCAN_HEAD_NETLIST:-$root/build/nrx_head/6_final.v}"
         nrx_lane="${SCAN_LANE_NETLIST:-$root/build/nrx_lane/6_final.v}")
-    limit=${SCAN_TIMEOUT:-3600}
+    limit=${SCAN_TIMEOUT:-1800}
 fi
 links=()
 for partition in "${partitions[@]}"; do
@@ -49,16 +53,18 @@ for partition in "${partitions[@]}"; do
 done
 link_netlists=("${partitions[@]#*=}")
 
-# A copy of the netlist with one chain link moved
-if [ "$mode" = fault ]; then
-    python3 $scripts/plant_fault.py "$netlist" "$work/${level}_fault.v" || fail "fault not planted"
+# A copy of the netlist with one chain link moved (fault) or one scan flop's SE tied low (enable)
+if [ "$mode" != clean ]; then
+    kind=$([ "$mode" = fault ] && echo link || echo enable)
+    python3 $scripts/plant_fault.py --kind $kind "$netlist" "$work/${level}_fault.v" || fail "fault not planted"
     netlist=$work/${level}_fault.v
 fi
 
 # CELL MODELS
-# Written for exactly the cells of this netlist, from the kit's Liberty functions.
-python3 $scripts/make_cells.py --out "$work/cells.v" "$netlist" "${link_netlists[@]}" > "$work/make_cells.log" 2>&1 \
-    || fail "no cell models, see $work/make_cells.log"
+# Written for exactly the cells of this netlist, from the kit's Liberty functions. A scan flop
+# fails the run at a clock edge with SE other than 1.
+python3 $scripts/make_cells.py --scan-enable-check --out "$work/cells.v" "$netlist" "${link_netlists[@]}" \
+    > "$work/make_cells.log" 2>&1 || fail "no cell models, see $work/make_cells.log"
 
 # CHAINS IN THE NETLIST
 rm -f "$work/chains.args"
@@ -69,9 +75,29 @@ cat "$work/trace.log"
 chains=$(sed -n 's/^+chains=//p' "$work/chains.args" 2> /dev/null)
 [ -n "$chains" ] || fail "chains not traced, see $work/trace.log"
 
+# SHIFT CONE
+# The shift simulates the scan flops and the cone of their CLK, SI and SE pins and of scan_out,
+# with every D pin open (scan_cone.py says why that cannot change the result). The logic that
+# only feeds D pins made the whole run 54 minutes at the top (r33, r35). SCAN_CONE=0 simulates
+# the whole netlists instead, for comparison.
+sim_netlists=("$netlist" "${link_netlists[@]}")
+if [ "${SCAN_CONE:-1}" != 0 ]; then
+    cone_args=()
+    sim_netlists=("$work/${level}_cone.v")
+    for partition in "${partitions[@]}"; do
+        module=${partition%%=*}
+        cone_args+=(--partition "${partition#*=}=$work/${module}_cone.v")
+        sim_netlists+=("$work/${module}_cone.v")
+    done
+    python3 $scripts/scan_cone.py --models "$work/cells.v" --models tb/models/fakeram_256x128.v \
+        --models tb/models/fakeram_256x64.v "${cone_args[@]}" "$netlist" "$work/${level}_cone.v" \
+        > "$work/cone.log" 2>&1 || fail "no shift cone, see $work/cone.log"
+    cat "$work/cone.log"
+fi
+
 # SHIFT SIMULATION
 iverilog -g2012 -DSCAN_TOP="$level" -DSCAN_CHAINS="$chains" -s nrx_scan_tb -o "$work/sim.vvp" "$work/cells.v" \
-    tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v "$netlist" "${link_netlists[@]}" $scripts/nrx_scan_tb.v \
+    tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v "${sim_netlists[@]}" $scripts/nrx_scan_tb.v \
     > "$work/compile.log" 2>&1 || fail "bench does not compile, see $work/compile.log"
 started=$SECONDS
 timeout "$limit" vvp -n "$work/sim.vvp" $(cat "$work/chains.args") > "$work/sim.log" 2>&1
@@ -80,12 +106,14 @@ grep -v '\$finish called' "$work/sim.log"
 echo "simulation $level: $((SECONDS - started)) s wall"
 [ $simulation -ne 124 ] || echo "SCAN FAIL $level simulation timed out after $limit s"
 
-if [ "$mode" = fault ]; then
-    if [ $simulation -ne 0 ] && grep -q "^SCAN FAIL $level wrong samples" "$work/sim.log"; then
-        echo "FAULT CAUGHT $level"
+if [ "$mode" != clean ]; then
+    expected="^SCAN FAIL $level wrong samples"
+    [ "$mode" = enable ] && expected="^SCAN FAIL scan enable 0 at a clock edge of "
+    if [ $simulation -ne 0 ] && [ $simulation -ne 124 ] && grep -q "$expected" "$work/sim.log"; then
+        echo "FAULT CAUGHT $level $mode"
         exit 0
     fi
-    echo "FAULT MISSED $level"
+    echo "FAULT MISSED $level $mode"
     exit 1
 fi
 
