@@ -9,7 +9,6 @@ set aspect_limit 1.2
 set channel_limit 12
 set chains_per_partition 4
 set pin_clearance 8
-set clock_window 0.10
 set partition_routing M6
 set top_routing M7
 set partition_power M6
@@ -638,10 +637,26 @@ check pin_sides {
             set distance [expr {$edge eq "south" ? $dxh - ($xl + $xh) / 2 : ($yl + $yh) / 2 - $dyl}]
             set farthest [expr {max($farthest, $distance)}]
         }
+        # The specification puts clk at the middle of the south edge: its pin must stand on the
+        # track of its layer nearest to that middle (either one of two equally near).
         if {$top && $name eq "clk"} {
-            set clock_offset [expr {abs(($xl + $xh) / 2.0 - ($dxl + $dxh) / 2.0)}]
-            if {$clock_offset > $clock_window * ($dxh - $dxl)} {
-                lappend bad "clk is [um $clock_offset] um from the middle of the south edge"
+            set middle [expr {($dxl + $dxh) / 2.0}]
+            set clock_offset [expr {abs(($xl + $xh) / 2.0 - $middle)}]
+            set layer [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            if {$grid eq "NULL" || [llength [$grid getGridX]] == 0} {
+                error "no [$layer getName] track grid for the clk pin"
+            }
+            set track_offset ""
+            foreach x [$grid getGridX] {
+                set offset [expr {abs($x - $middle)}]
+                if {$track_offset eq "" || $offset < $track_offset} {
+                    set track_offset $offset
+                }
+            }
+            set clock_layer [$layer getName]
+            if {$clock_offset > $track_offset} {
+                lappend bad "clk is [um $clock_offset] um from the middle of the south edge, its nearest $clock_layer track [um $track_offset] um"
             }
         }
     }
@@ -653,7 +668,7 @@ check pin_sides {
         if {$clock_offset eq ""} {
             error "no clk port"
         }
-        append figure [format ", clk %s um from the middle (at most %.0f%% of the edge)" [um $clock_offset] [expr {100 * $clock_window}]]
+        append figure ", clk [um $clock_offset] um from the middle (its nearest $clock_layer track [um $track_offset] um)"
     }
     if {[llength $bad] == 0} {
         report PASS pin_sides $figure

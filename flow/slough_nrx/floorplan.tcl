@@ -149,8 +149,9 @@ puts "$removed rows taken out of the pin zones"
 # every second track if there is room, else every track, from the channel's middle outwards and
 # 0.5 um clear of the lanes. The channel lies east of the die's middle, since the head column
 # stands on the west side, so clk takes the channel's westmost M7 track at the south edge, the
-# nearest to the middle of that edge (the floorplan check allows 10% of its width), and the other south
-# pins stand east of it.
+# nearest to the middle of that edge off the lanes, and the other south pins stand east of it.
+# The middle itself, where the specification puts clk, lies over lane 3; the floorplan check
+# fails the pin's offset from it, which signoff/pending lists.
 proc ports {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
