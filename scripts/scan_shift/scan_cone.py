@@ -43,6 +43,15 @@ class Module:
         # Whole-line comments are blanked for the parse, so that the offsets still fit the text.
         bare = re.sub(r"(?m)^[ \t]*//.*$", lambda match: " " * len(match.group(0)), self.text)
         tokens = [(match.group(0), match.start(), match.end()) for match in TOKEN.finditer(bare)]
+        # Only the forms that write_verilog uses are read; an operator or anything else that the
+        # tokens skip stops the cut.
+        previous = 0
+        for _, start, end in tokens:
+            if bare[previous:start].strip():
+                fail(f"cannot read '{bare[previous:start].strip()[:40]}' in {path}")
+            previous = end
+        if bare[previous:].strip():
+            fail(f"cannot read '{bare[previous:].strip()[:40]}' in {path}")
         self.name = None
         self.ports = {}        # port name -> (direction, msb, lsb)
         self.widths = {}       # wire or port name -> (msb, lsb)
@@ -149,6 +158,8 @@ class Module:
             return [f"1'b{bit}" for bit in reversed(value)]
         if re.match(r"^\d+'", text):
             fail(f"unsupported constant {text} in {self.path}")
+        if not re.match(r"^(\\\S+|[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?)$", text):
+            fail(f"unsupported expression {text} in {self.path}")
         return [text]
 
 
@@ -277,10 +288,12 @@ def main():
                             fail(f"net {net} driven by {drivers[net]} and {name}.{key} in {module.path}")
                         drivers[net] = (name, key)
             pins_of[name] = expanded
+        # An assign can join an input port to an output port, so a net may carry several ports.
         port_nets = {}
         for port, (direction, msb, lsb) in module.ports.items():
-            for key in port_bits(port, msb, lsb):
-                port_nets[nets.find(key)] = (direction, key)
+            if direction == "input":
+                for key in port_bits(port, msb, lsb):
+                    port_nets.setdefault(nets.find(key), []).append(key)
         prepared[module.name] = (nets, pins_of, drivers, port_nets)
 
     # CONE
@@ -340,8 +353,8 @@ def main():
                         needed[master].add(key)
                         changed = True
                     walk(name)
-                elif net in port_nets and port_nets[net][0] == "input":
-                    found.add(port_nets[net][1])
+                elif net in port_nets:
+                    found.update(port_nets[net])
             if found != reads[module.name]:
                 reads[module.name] = found
                 changed = True

@@ -1,12 +1,17 @@
-// Toy partition for scripts/scan_shift/scan_cone.py: one scan flop, one pass-through chain and
-// two gates, one on the flop's D pin and one on an output that the parent uses as a clock.
+// Toy partition for scripts/scan_shift/scan_cone.py: one scan flop, one pass-through chain,
+// two gates, one on the flop's D pin and one on an output that the parent uses as a clock, and
+// a feedthrough that an assign joins, whose output port is declared after its input.
 module part (a,
+    enable_in,
+    enable_out,
     clk,
     scan_en,
     y,
     scan_in,
     scan_out);
  input a;
+ input enable_in;
+ output enable_out;
  input clk;
  input scan_en;
  output y;
@@ -31,4 +36,6 @@ module part (a,
  AND2x2_ASAP7_75t_L g_y (.A(a),
     .B(clk),
     .Y(y));
+
+ assign enable_out = enable_in;
 endmodule
