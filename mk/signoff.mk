@@ -47,9 +47,9 @@ signoff-slough_nrx: top | signoff-nrx_lane signoff-nrx_head
 	$(call signoff_step,slough_nrx,$(SIGNOFF_TOP_CORES))
 
 # The hand-off views and the own scripts, each with its status. The short ones run first, one
-# after another; the long ones (scan shift 54 minutes, flat timing 31, the latency bench 18 and
-# the four-state run 1 in r33, each alone in its work folder) then run side by side, about six
-# cores in all, beside the top's signoff run. One after another they took 115 minutes in r33.
+# after another; the long ones then run side by side, each in its work folder, about six cores
+# in all, beside the top's signoff run. In r36 flat timing took 25 minutes, the latency bench
+# 15, scan shift 10 for all three levels and the four-state run 1.
 OWN_CHECKS_FIRST := handoff final-check bumps-check
 OWN_CHECKS_BESIDE := $(filter-out $(OWN_CHECKS_FIRST),$(OWN_CHECKS))
 # $(call own_check,CHECK) runs one check into its log and leaves its status.

@@ -572,6 +572,28 @@ router's violation count.
      - 0
      - as r33 (lane, head), r34 (top)
      - as r33 and r34
+   * - r36
+     - all
+     - on a new machine from an empty build folder in one clean clone: ``make lane head`` at a50cf23 (12:54 to 15:36), then ``make signoff SIGNOFF_FLAGS=--release`` at c140637 (15:36 to 17:37), with the scan shift's cone and the floorplan check holding ``clk`` to the middle of the south edge
+     - ``signoff --release`` PASS at every level (lane and head 29 checks, top 30); own scripts: flat timing fails on skew (132.6 ps) and the head's window, final-check on the ``clk`` pin's place (42.0 um from the middle), the rest pass; scan shift of the top's 24 chains 349 s (54 minutes before); pictures the same as r35's
+     - +5.3 lane, +15.3 head, +44.1 top (final reports); flat +17.3
+     - 0
+     - +8.97 lane, +4.56 head, +4.11 top FF (``signoff``); flat +2.5 SS, +9.1 TT, +4.1 FF
+     - 0
+     - 0
+     - as r35
+     - as r35
+   * - r36b
+     - slough_nrx
+     - study: r36's top floorplan with ``clk`` on the M7 track 0.032 um west of the middle of the south edge, over lane 3, through the tree and global routing on r36's partition views
+     - global routing: 99 gcell edges in overflow, all on ``clk``, along lane 3's south edge into the channel; stopped there
+     - not read
+     - not read
+     - not read
+     - 99
+     - not run
+     - not read
+     - as r36
    * - r32b
      - slough_nrx
      - study: the clock divider's registers and logic moved beside the clock's entry into the band before the top's tree, on the released floorplan, on the r30 lane and head (from the tree stage)
@@ -625,7 +647,7 @@ column and the first routed top, with sign-off at every level), r12 (clock gate 
 reset's budget and the ECO stage), r14 (registers balanced after the tree, r14
 and r15), r16 (gates drive their registers, repair rounds and the ECO's routing), r20
 (pins off the straps, SRAM clocks, the lane's select copies and the top's clock
-pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b), r33 (the release run again, in one ``make``), r34 (late leaves hung nearer, with the ``clk`` pin in its window), r35 (``make signoff`` on main). r06 is the same flow on the RTL with the
+pass, r20 to r26), r27 (the partitions rebuilt on a new machine), r28 (the lane signed off, the top on both signed-off partitions, and the r29 clock study), r30 (the first release run, and the r31 study of the clock pin's place), r32 (the clock divider beside the clock's entry, studies r32a and r32b), r33 (the release run again, in one ``make``), r34 (late leaves hung nearer, with the ``clk`` pin in its window), r35 (``make signoff`` on main), r36 (the scan shift's cone and the clock pin held to the middle, main from an empty build folder, and the r36b study of the pin at the middle). r06 is the same flow on the RTL with the
 reset tlast register, which the placement figures come from. Its worst top path is
 again the write-address decode (+14.9 ps, ``s_axil_awaddr[7]`` to
 ``u_regs/wdata_q[38]``).

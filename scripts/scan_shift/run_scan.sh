@@ -31,12 +31,11 @@ SCAN_DB=$database SCAN_NETLIST=$netlist openroad -exit -no_init -threads 1 $scri
 # The top's netlist holds the partitions as blocks. Their final netlists are linked in, so the
 # top's chains 4 to 23 are shifted through every partition flop.
 # LIMITS
-# About four times the simulation's wall time: 53 s for the lane's and 71 s for the head's
-# chains on their placed databases with the machine otherwise idle (r36). The top's limit is
-# set from the sum of its partitions' and its own cones, about 7 minutes. A run thus ends
-# within half of its limit on a machine half as fast or twice as busy.
+# About five times the simulation's wall time on the final netlists beside make signoff's
+# other steps in r36: 81 s for the head (58 s for the lane) and 349 s for the top's 24 chains.
+# A run thus ends within half of its limit on a machine half as fast or twice as busy.
 partitions=()
-limit=${SCAN_TIMEOUT:-300}
+limit=${SCAN_TIMEOUT:-400}
 if [ "$level" = slough_nrx ]; then
     partitions=(nrx_head="${SCAN_HEAD_NETLIST:-$root/build/nrx_head/6_final.v}"
         nrx_lane="${SCAN_LANE_NETLIST:-$root/build/nrx_lane/6_final.v}")
@@ -78,8 +77,8 @@ chains=$(sed -n 's/^+chains=//p' "$work/chains.args" 2> /dev/null)
 # SHIFT CONE
 # The shift simulates the scan flops and the cone of their CLK, SI and SE pins and of scan_out,
 # with every D pin open (scan_cone.py says why that cannot change the result). The logic that
-# only feeds D pins made the whole run 54 minutes at the top (r33, r35). SCAN_CONE=0 simulates
-# the whole netlists instead, for comparison.
+# only feeds D pins is most of each netlist. SCAN_CONE=0 simulates the whole netlists instead,
+# for comparison.
 sim_netlists=("$netlist" "${link_netlists[@]}")
 if [ "${SCAN_CONE:-1}" != 0 ]; then
     cone_args=()
