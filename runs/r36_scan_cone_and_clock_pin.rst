@@ -43,9 +43,10 @@ Change
   scan-cone-case``, in CI) fix which instances the cut keeps: a gate on a D
   pin goes, a partition output that the parent uses as a clock is kept with
   the parent's driver of the partition input behind it, and so is a scan
-  enable that a partition passes through by an assign. A review of the script
-  found that last case cut wrongly when the partition's output port was
-  declared after its input (c140637 fixes it; the case fails on 15be53a).
+  enable that a partition passes through by an assign. Toy netlists built to
+  break the cut showed that last case cut wrongly when the partition's output
+  port was declared after its input (c140637 fixes it; the case fails on
+  15be53a).
 - The limits are 400 s for a partition and 1800 s for the top, about five
   times the longest partition's and the top's times in r36's ``make signoff``
   (81 s and 349 s, below). The first cut of this change had 300 s for a
