@@ -43,14 +43,14 @@ chains from 54 minutes (r33, r35) to 6 minutes (r36).
 
 r36 built main from an empty build folder on a new machine, with `make lane
 head` at a50cf23 and then `make signoff SIGNOFF_FLAGS=--release` at c140637
-in the same clone, whose partition stages were then current (4 hours 43 minutes in all).
-Every level gives SIGNOFF PASS with the release bars, and the hand-off, the
-bump check, scan shift, the four-state run and the latency bench pass. Flat
-timing fails on the `clk` skew (132.6 ps) and the head's window, and
-final-check on the `clk` pin's place. The skew target has now been missed by
-six attempts, the best being 117.3 ps (r23 study), and the head's window
-stays at 66.5 ps. Every miss is listed in
-`signoff/pending` with its cause. The RTL is frozen (see the implementation
+in the same clone, whose partition stages were then current. It took 4 hours
+43 minutes in all. Every level gives SIGNOFF PASS with the release bars, and
+the hand-off, the bump check, scan shift, the four-state run and the latency
+bench pass. Flat timing fails on the `clk` skew (132.6 ps) and the head's
+window, and final-check on the `clk` pin's place. The skew target has now been
+missed by six attempts, the best being 117.3 ps (r23 study), and the head's
+window stays at 66.5 ps. Every miss is listed in `signoff/pending` with its
+cause. The RTL is frozen (see the implementation
 plan) but for the lane's select copies, which the freeze allows for a path
 that the extracted report shows failing.
 
