@@ -90,7 +90,7 @@ signoff run, flat timing and the latency bench.
      - 57
      - 13,746 of 473,538 (fill included)
    * - slough_nrx, final, 24 chains
-     - not run in r36 (the whole step took 54 minutes in r33 and r35)
+     - 1,484, by hand on r36's databases from 17:27, mostly after r36 ended (the whole step took 54 minutes in r33 and r35)
      - 349
      - 1,899 of 1,045,205 at the top
 
