@@ -293,14 +293,19 @@ that takes the beat:
 - A read of STATUS accepted on ``clk`` edge ``n`` returns ``busy`` as it stood
   after edge ``n - 4``. For a tile, ``busy`` rises with the edge that takes its
   first beat and falls with the edge that takes its last LLR beat, or the beat
-  that discards it.
+  that discards it. A load discarded by its first beat leaves ``busy`` low.
 
 No event is lost, whatever the phase of ``clk_ctl``.
 
 The slave takes one write and one read at a time, and a write and a read to
 different registers are independent. It raises ``s_axil_awready`` and
-``s_axil_wready`` together, once both valids are high and no write response is
-waiting.
+``s_axil_wready`` together on the ``clk_ctl`` edge after one at which both
+valids are high and no write response is waiting. A response taken on that
+edge still counts as waiting. A write takes effect on the ``clk_ctl`` edge that
+accepts it. The response to a read, or to a write other than a commit, is valid
+from the ``clk_ctl`` edge that accepts it, and a commit's response from the
+sixth ``clk_ctl`` edge after that edge. A write to WCOMMIT with a strobe low is
+not a commit.
 
 CTRL may be written at any time. CTRL.enable reaches the head two ``clk``
 cycles after the ``clk_ctl`` edge that writes it, so the head sees it before
@@ -344,8 +349,10 @@ after every accepted commit, once CTRL.enable is set. The copy, once started,
 completes even if CTRL.enable is cleared. A commit that arrives while it runs
 is refused. ``s_axis_tready`` stays low from
 the reset or the commit until the copy is complete, so every tile is embedded
-and unloaded with the weights that were committed before its first beat. The
-layers read the SRAMs directly. A copy and the layer reads never meet, because
+and unloaded with the weights that were committed before its first beat. A
+first beat that waits for CTRL.enable is taken on the fourth ``clk`` edge after
+the ``clk_ctl`` edge that sets it, or on the 32nd when a weight copy is owed.
+The layers read the SRAMs directly. A copy and the layer reads never meet, because
 a copy starts only while no tile is in flight, and a tile starts only after the
 copy.
 
@@ -362,10 +369,14 @@ the ``clk`` edges that sample ``rst_n`` low as 1, 2 and so on:
   the third edge that samples it high.
 - The register file is reset by the ``clk_ctl`` edges among those edges. The
   first of them is ``clk`` edge 3 or 4.
-- The divider has no reset and keeps running. At reset entry it skips one
-  ``clk_ctl`` edge, so one ``clk_ctl`` period is stretched to three ``clk``
-  cycles and none is ever shortened. ``ctl_phase`` follows the divider
-  throughout.
+- The divider has no reset and keeps running. At reset entry it clears its
+  toggle. When ``clk`` edge 1 is a ``clk_ctl`` edge, the ``clk_ctl`` edge at
+  ``clk`` edge 5 is skipped and that period is stretched to three ``clk``
+  cycles. Otherwise the cadence is unchanged. No period is ever shortened.
+  ``ctl_phase`` follows the divider throughout.
+- ``ctl_phase`` is valid from the first ``clk`` edge after power-up. In
+  four-state simulation ``clk_ctl`` is unknown until a reset entry that follows
+  at least one ``clk`` edge sampling ``rst_n`` high.
 
 The reset clears every control register in both domains. A tile in flight, its
 LLR beats, the sequencer's state and a write or read in flight on AXI4-Lite are
@@ -430,15 +441,17 @@ nrx_lane
    * - ``seq_src_buf``
      - in
      - 1
-     - buffer read by the layer (0 = A, 1 = B); the other is written
+     - buffer read by the layer (0 = A, 1 = B); the other is written. Sampled
+       with ``seq_layer_start``
    * - ``seq_dil_t``, ``seq_dil_f``
      - in
      - 2, 2
-     - dilations of the layer, 1 to 3
+     - dilations of the layer, 1 to 3, sampled with ``seq_layer_start``
    * - ``seq_done``
      - out
      - 1
-     - high from the layer's last local write until the next ``seq_layer_start``
+     - high from the layer's last local write. Falls on the edge after the one
+       that samples ``seq_layer_start``
    * - ``wt_valid``, ``wt_preload``, ``wt_index``
      - in
      - 1, 1, 4
@@ -561,7 +574,8 @@ write the address is already the neighbour's: lane ``k`` sends the output of
 its columns 3 to 5 west to columns 33 to 35 of lane ``k - 1``, and that of its
 columns 30 to 32 east to columns 0 to 2 of lane ``k + 1``. Lane 0 sends nothing
 west and lane 3 nothing east, and the crossbar joins only neighbours (no wrap
-from lane 3 to lane 0).
+from lane 3 to lane 0). Channel ``c`` of an RE is byte ``c`` (bits
+``8c+7:8c``) of its word.
 
 Weight broadcast
 ~~~~~~~~~~~~~~~~
@@ -587,7 +601,9 @@ Weight broadcast
 
 A layer's broadcast is 16 preload words (``wt_index`` 0 to 15) followed by the
 rotation, ``wt_index`` 0, 1, .., 15, 0, .., one word every cycle with
-``wt_valid`` high, until ``seq_layer_stop``.
+``wt_valid`` high, until ``seq_layer_stop``. At a lane's ports the first preload
+word follows ``seq_layer_start`` by six cycles, and the rotation continues after
+``seq_done`` until the top stops it. Other bits of ``wt_data`` are not used.
 
 Where requests meet
 -------------------

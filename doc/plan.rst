@@ -49,7 +49,7 @@ does not scale, make up most of each partition, and the -noabc synthesis
 script adds about 15% to the lane. The first plan's 23,000 and 18,000 had
 left those units out. The top instantiates
 both partitions without a parameter override, so the default in
-``nrx_lane`` is the design's value.
+``nrx_lane`` is the design's value. The design is built with ``PW_MACS`` = 12.
 
 Function
 --------
@@ -217,7 +217,8 @@ returns at its fixed latency.
 Lane pipeline
 ~~~~~~~~~~~~~
 
-Each lane processes its REs in the order ``t`` = 0..13, then local column 3..32.
+Each lane processes its REs column by column: ``t`` = 0 to 13 of local column
+3, then of column 4, and so on to column 32.
 
 - Parameter preload: at layer start the head broadcasts each channel's
   depthwise and pointwise parameter sets, one channel a cycle, for 16 cycles.
@@ -257,8 +258,8 @@ Lane scheduling details:
   bank write on its own SRAM and to every bank read, and the lane's own write
   yields to any bank request.
 - ``seq_done`` is low after reset, rises when the layer's 420 words are written
-  and the halo register is empty, and falls one cycle after
-  ``seq_layer_start``.
+  and the halo register is empty, and falls on the edge after the one that
+  samples ``seq_layer_start``.
 
 Head scheduling details:
 
@@ -276,7 +277,11 @@ Head scheduling details:
   load stays armed and no ``seq_load_done`` is given.
 
 At ``PW_MACS`` = 16 a layer takes about 16 + 420 x 16 + drain = 6,780 cycles
-and a tile about 8 x 6,780 + 6,720 = 61,000 cycles between tile starts. Six
+and a tile about 8 x 6,780 + 6,720 = 61,000 cycles between tile starts. At the
+design's 12 an RE takes 256 / 12 = 21.3 cycles, a layer about 16 + 420 x 21.3 +
+drain = 9,020 cycles and a tile about 8 x 9,020 + 6,720 = 78,900 cycles between
+tile starts. From a tile's first beat to its last LLR beat its unload adds
+about 6,720 cycles more, which is what the workload run measures. Six
 tiles of a 20 MHz carrier at 30 kHz spacing must fit in one 0.5 ms slot, which
 is 562,500 cycles, or 93,750 cycles a tile.
 
@@ -372,8 +377,11 @@ passes every edge, so the whole design shifts on one clock at 200 MHz.
 
 The divider keeps dividing through reset, so a ``clk_ctl`` period never
 shortens and the AXI4-Lite registers see their synchronous reset on their own
-edges. At reset entry a one-cycle pulse sets the toggle register to skip the
-next edge, which only lengthens one period. This also gives the toggle a known
+edges. At reset entry a one-cycle pulse clears the toggle register. Counting
+the ``clk`` edges that sample ``rst_n`` low as 1, 2 and so on, this skips the
+``clk_ctl`` edge at ``clk`` edge 5, and stretches that one period to three
+``clk`` cycles, only when ``clk`` edge 1 is a ``clk_ctl`` edge. Otherwise the
+cadence is unchanged. This also gives the toggle a known
 value in four-state simulation, once ``rst_n`` has been seen high before its
 assertion. Output ``ctl_phase`` is high during each ``clk`` cycle that ends at
 a ``clk_ctl`` rising edge.
@@ -384,7 +392,8 @@ synchronizer (``nrx_reset_sync``) on ``clk``, whose second flop drives the
 synchronous reset of every partition and of both clock domains. We add no
 further pipeline register, because a third cycle would let a port accept a
 transfer after the reset has been seen. The minimum assertion is 16 ``clk``
-cycles, which covers the synchronizer and at least seven ``clk_ctl`` edges. Reset clears every control register and leaves the SRAM
+cycles, which covers the synchronizer and gives the register file eight reset
+edges. Reset clears every control register and leaves the SRAM
 contents and the datapath registers as they were.
 
 Every clock gate's test enable is driven by ``scan_en``. The modes are ``func``

@@ -81,8 +81,8 @@ and the run records.
 | global routing overflow | none | 0 at every level | r33 |
 | static IR drop | 2.0% top, 1.0% partitions | top 0.82%, lane 0.60%, head 0.61% (`signoff`, est.); main's top 0.82% | r33; r36 |
 | power at the workload | | whole design 235.3 mW; lane 46.0 mW, head 45.1 mW (`signoff`, est.); main 235.5 mW | r33; r36 |
-| tile time | at most 93,750 cycles | 85,656 cycles | r33, the bench's `workload` run in `signoff` |
-| six tiles (one slot) | at most 562,500 cycles | 480,276 cycles | r33, the bench's `workload` run in `signoff` |
+| tile time | at most 93,750 cycles | 85,656 cycles at `PW_MACS` = 12, first beat to last LLR beat | r33, the bench's `workload` run in `signoff` |
+| six tiles (one slot) | at most 562,500 cycles | 480,276 cycles at `PW_MACS` = 12 | r33, the bench's `workload` run in `signoff` |
 | head read from the farthest bank | at most 8 cycles | 6 cycles on the final netlists | r33, `make latency-netlist` |
 | halo write | at most 5 cycles | 3 cycles on the final netlists | r33, `make latency-netlist` |
 | weight broadcast | same cycle in all four lanes | 0 mismatched cycles on the final netlists | r33, `make latency-netlist` |
