@@ -299,8 +299,8 @@ No event is lost, whatever the phase of ``clk_ctl``.
 
 The slave takes one write and one read at a time, and a write and a read to
 different registers are independent. It raises ``s_axil_awready`` and
-``s_axil_wready`` together on the ``clk_ctl`` edge after one at which both
-valids are high and no write response is waiting. A response taken on that
+``s_axil_wready`` together on the first ``clk_ctl`` edge that samples both
+valids high while no write response is waiting. A response taken on that
 edge still counts as waiting. A write takes effect on the ``clk_ctl`` edge that
 accepts it. The response to a read, or to a write other than a commit, is valid
 from the ``clk_ctl`` edge that accepts it, and a commit's response from the
@@ -349,9 +349,10 @@ after every accepted commit, once CTRL.enable is set. The copy, once started,
 completes even if CTRL.enable is cleared. A commit that arrives while it runs
 is refused. ``s_axis_tready`` stays low from
 the reset or the commit until the copy is complete, so every tile is embedded
-and unloaded with the weights that were committed before its first beat. A
-first beat that waits for CTRL.enable is taken on the fourth ``clk`` edge after
-the ``clk_ctl`` edge that sets it, or on the 32nd when a weight copy is owed.
+and unloaded with the weights that were committed before its first beat. When
+nothing else holds it, a first beat that waits for CTRL.enable is taken on the
+fourth ``clk`` edge after the ``clk_ctl`` edge that sets it, or on the 32nd
+when that edge starts a weight copy.
 The layers read the SRAMs directly. A copy and the layer reads never meet, because
 a copy starts only while no tile is in flight, and a tile starts only after the
 copy.

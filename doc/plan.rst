@@ -416,7 +416,7 @@ Floorplan
     | |      |  +-----------------+--+-----------------+
     | |      |  | lane 3  (MX)    |ch| lane 2  (R180)  |
     +-+------+--+-----------------+--+-----------------+
-    west: streams at the head      south middle: clk (M7 across lane 3), rst_n, scan
+    west: streams at the head      south: clk (42.0 um east of the middle, in the channel), rst_n, scan
 
 The four lanes form a ring 0, 1, 2, 3 around the crossbar band, so every pair
 of neighbours is adjacent across the centre, and each lane's ports sit at its
@@ -425,8 +425,10 @@ column on the west side, as tall as the die, with its stream pins on its west
 edge and its crossbar, broadcast, load and sequencer pins on its east edge,
 both in the middle 120 um so that they face the band. A strip west of the head
 holds the stream ports' buffers. Both streams use the west edge, AXI4-Lite
-enters on the north edge and the clock pin sits at the middle of the south
-edge. The top outline stays within 1.2:1.
+enters on the north edge, and the specification puts the clock pin at the
+middle of the south edge, which lies over lane 3, so the pin stands on the
+channel's westmost M7 track, 42.0 um east of it, and that offset is listed as a
+miss. The top outline stays within 1.2:1.
 
 The first cut had the head in the west end of a middle band, with the crossbar
 east of it. At the head's synthesized size (80,517 cells, 275 um wide at 11

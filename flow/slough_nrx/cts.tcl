@@ -130,10 +130,10 @@ if {$divided eq "NULL"} {
 move_to_leaves $divided
 
 # PARTITION TRUNK
-# The clock pin's M7 wire crosses lane 3 into the crossbar band, where the root buffer stands. The
-# root drives a hub at the band's centre, between the lanes' inner corners, and the hub drives one
-# BUFx12 at each partition clock pin. The head's pin, on its east edge, gets a middle stage as
-# well, so that no wire is longer than about 110 um.
+# The clock pin's M7 wire runs up the channel between the lane columns into the crossbar band,
+# where the root buffer stands. The root drives a hub at the band's centre, between the lanes'
+# inner corners, and the hub drives one BUFx12 at each partition clock pin. The head's pin, on its
+# east edge, gets a middle stage as well, so that no wire is longer than about 110 um.
 set db [ord::get_db]
 set head [$block findInst u_head]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
