@@ -20,7 +20,7 @@ Top ports
      - in
      - 1
      - 
-     - south, middle
+     - south
      - main clock, 1.125 GHz
    * - ``rst_n``
      - in

@@ -356,7 +356,7 @@ Clocks, modes and reset
      - period
      - used by
    * - ``clk``
-     - port ``clk``, south edge middle
+     - port ``clk``, south edge
      - 888.9 ps
      - everything but the AXI4-Lite domain
    * - ``clk_ctl``
